@@ -129,6 +129,29 @@ Signals between the units, all on ``clk``:
      - ``htd_regs``
      - ``tgt_ack`` (one-cycle pulse), ``tgt_rdata[31:0]`` (valid with ``tgt_ack``)
 
+Detect is timed by its own counter from ``pass_start``, so its only ties to the lanes are the product array and the target buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``htd_pass``
+     - ``htd_detect``
+     - ``start`` (initialization pass: every target invalid, result count 0); ``pass_start`` (one-cycle pulse as a prime, update or drain pass begins) with ``pass_update`` (1 for update and drain), ``pass_sh[3:0]`` (signed), ``pass_s_m[23:0]``, ``pass_s_x[9:0]``, ``score_k[3:0]`` (k of the pass that formed u'), ``rx_m[23:0]``, ``rx_x[9:0]`` (ef of the pixel being updated), ``nu_m[23:0]``, ``nu_x[9:0]`` (nu before this pass's update), all held from ``pass_start`` to the next; ``tload_start`` with ``tload_q[2:0]`` (load target q into the target buffer for the next pass); ``reseed_valid`` with ``reseed_q[2:0]`` and ``reseed_sum[73:0]`` (signed, the exact sum of t_q*(i) w(i))
+   * - ``htd_detect``
+     - ``htd_pass``
+     - ``res_busy``: a result is waiting behind the output register, so no update or drain pass may start
+   * - ``htd_detect``
+     - ``htd_arrays``
+     - ``u_index[4:0]``; ``tbuf_we``, ``tbuf_addr[4:0]``, ``tbuf_data[15:0]``
+   * - ``htd_arrays``
+     - ``htd_detect``
+     - ``u_m[15:0]``, ``u_x[5:0]``: element ``u_index`` of the product array that the current pass broadcasts, combinational and stable for the whole pass
+
+``htd_detect`` also has ``clk``, ``rst_n``, ``scan_en``, the ``res_*`` ports, ``cfg_rx_thr``, ``cfg_tgt_thr``, ``st_valid``, ``st_results`` and the ``tgt_*`` signals of the register port. It applies a reseed only after the recursion of the same target in that pass, and it finishes the scores and denominators of one pass before the scores of the next need them.
+
 Pass timing
 -----------
 

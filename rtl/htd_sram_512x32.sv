@@ -1,0 +1,36 @@
+// 512 x 32 SRAM wrapper
+
+module htd_sram_512x32 (
+  input  logic        clk,
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  input  logic        p1_en,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  logic [31:0] dout1;
+
+  // Port 0 only writes here, so its read data is left open
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (4'hf),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (~p1_en),
+    .addr1  (p1_addr),
+    .dout1  (dout1)
+  );
+
+  // Capture read data at the pins
+  always_ff @(posedge clk) begin
+    p1_rdata <= dout1;
+  end
+
+endmodule
