@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan added cases 14 to 19. The table keeps each failing case, its severity, the fix that is now in the specification, and the run that covers it. Bench runs are named as in ``design.json``, and model checks as in ``model/check_model.py``.
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan added cases 14 to 19. The plan was then revised (forgetting kept in scalars, per-element exponents, the extreme-pixel cap, dither, exact reseed, new framing and pass rules), and the revised plan got the same review, which added cases 20 to 29. The table keeps each failing case, its severity, the fix that is now in the specification, and the run that covers it. Bench runs are named as in ``design.json``, and model checks as in ``model/check_model.py``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,53 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - medium
      - An early ``pix_tlast`` discards the partial pixel and the next beat starts a new one. Only a beat 15 without ``pix_tlast``, or a reset, enters the drop state.
      - bench run ``framing``
+   * - 20
+     - A background with three correlated components (std 1,500 counts) and 64 counts of noise spreads the covariance eigenvalues by about 2^13. The 16-bit rounding of u and g then makes Q indefinite at pass 11, with a negative diagonal at pass 35 and saturated entries after.
+     - high
+     - A prior of 2^-16 I, a programmable dither amplitude that acts as diagonal loading, a sticky ``FAULT`` on any non-positive diagonal written, and the supported eigenvalue spread stated as a limit of the formats. The 16-bit rounding itself is the requirements' and stays.
+     - model correlated-scene check; bench run ``clipped_texture``
+   * - 21
+     - One dead band with 31 bands of std 1,000 at k = 12 biases RX high by 28%, because the live bands' diagonal decrements round to zero.
+     - medium
+     - The same diagonal loading through ``DITHER``. The bias at a = 0 is a stated limit.
+     - model dead-band check
+   * - 22
+     - Scores scaled by 2^(k+4) assume a pixel weight of 2^k. After a start at k = 12 every score saturates for hundreds of pixels, and a change of k from 6 to 12 multiplies RX by 35.
+     - medium
+     - Pass control keeps the weight W' = lambda W + 1, the scores are multiplied by W, and hits wait until W reaches 2^(k-1).
+     - bench runs ``limits`` and ``workload``
+   * - 23
+     - The g step of the turnaround needs about 13.3 ns at the slow corner in one cycle.
+     - medium
+     - The turnaround is re-cut inside its 14 cycles, with the partial products of g started in the reciprocal's last cycle.
+     - placed timing of the turnaround stages at the slow corner
+   * - 24
+     - A stop with the next pixel's samples already formed left that pixel held with no result, or formed with old means after a restart.
+     - medium
+     - Clearing ``RUN`` stops the mean tracker from taking pixels, and the detector updates and drains every pixel that it has taken.
+     - bench run ``limits``
+   * - 25
+     - A register-port reset during a long ``MATRIX_DATA`` read lets the old acknowledge answer the next request.
+     - medium
+     - The core abandons a request whose level falls before the access is made, and the register side waits for the acknowledge level to fall after its reset.
+     - bench run ``resets``
+   * - 26
+     - A pixel darker than the background along a target scores as high as a brighter one, and hits.
+     - medium
+     - A target scores only when its correlation is positive, and a target is defined as the difference from the background.
+     - bench run ``anomalies``
+   * - 27
+     - The plan stated a normal level of 32 for every score, where a target score is about 1 for a background pixel.
+     - low
+     - Both normal levels are stated.
+     - none needed
+   * - 28
+     - Five lanes with a row map take 238 cycles per pixel where the requirements allow 219.
+     - low-medium
+     - None: five lanes are not built, since four lanes already exceed the cell estimate.
+     - trial synthesis record
+   * - 29
+     - The plan gave no floorplan or utilization definition, so area and pins could not be checked.
+     - low
+     - The specification defines utilization and the floorplan document gives the outline from the measured area.
+     - floorplan check in CI

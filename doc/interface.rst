@@ -194,7 +194,13 @@ Each pixel that is released by the FIFO while the detector runs produces exactly
    * - 27:25
      - ``best_target``
      - the valid target with the highest score, the lowest index on a tie, 0 when none is valid
-   * - 31:28
+   * - 28
+     - ``settled``
+     - the weight W of the estimate has reached 2^(k-1), see Scores; while it is 0 every hit bit is 0
+   * - 29
+     - ``fault``
+     - a diagonal entry of Q was written as zero or negative since the start, so the estimate must be restarted
+   * - 31:30
      -
      - zero
    * - 47:32
@@ -209,7 +215,7 @@ Register port
 
 The register port is synchronous to ``reg_clk``. The host raises ``reg_req`` together with ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and holds all four until the end of the cycle in which ``reg_ack`` is high. The block raises ``reg_ack`` for exactly one cycle per request, with ``reg_rdata`` valid in that cycle. ``reg_req`` is not sampled at the edge that ends an acknowledge cycle, so a host can keep ``reg_req`` high and change the fields in the cycle after ``reg_ack`` to start the next transfer. ``reg_rdata`` is zero outside acknowledge cycles and after writes.
 
-The registers live in the core domain, so every transfer crosses twice. A transfer to a register takes 4 to 8 ``reg_clk`` cycles. A transfer to the target RAM can wait up to 32 more ``clk`` cycles while the detector reads a target on the same RAM port.
+The registers live in the core domain, so every transfer crosses twice, as a four-phase request and acknowledge. A transfer to a register takes 4 to 8 ``reg_clk`` cycles. A transfer to the target RAM can wait up to 32 more ``clk`` cycles while the detector reads a target on the same RAM port, and a ``MATRIX_DATA`` read can wait for the end of a pass, up to 290 ``clk`` cycles (about 80 ``reg_clk`` cycles).
 
 Addresses are 32-bit word addresses.
 
@@ -240,7 +246,7 @@ Addresses are 32-bit word addresses.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``RUN`` as running, bit 1 ``BUSY`` (a pass is in progress or a pixel is held), bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
+     - bit 0 running, bit 1 ``BUSY`` (a pass is in progress or a pixel is held), bit 2 ``FAULT`` as in the result beat, bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
    * - 0x004
      - ``DROPS``
      - RO
@@ -266,20 +272,25 @@ Addresses are 32-bit word addresses.
      - RW
      - 0xFFFF
      - bits 15:0, in the format of the scores
+   * - 0x010
+     - ``DITHER``
+     - RW
+     - 0
+     - bits 2:0, the dither amplitude a: each sample gets +2^a or -2^a
    * - 0x100 + 32q + b
      - ``TARGET[q][b]``
      - RW
      -
      - band b of target q in bits 15:0, signed; bits 31:16 are stored and read back but not used
 
-Other addresses read as zero and ignore writes, and are acknowledged. The target RAM is not reset, so a target must be written before its scores mean anything.
+Other addresses read as zero and ignore writes, and are acknowledged. The target RAM is not reset, so a target must be written before its scores mean anything. A target is the expected difference between the target's spectrum and the background, in counts, as formed by the host.
 
 Control
 ~~~~~~~
 
 Writing ``RUN`` from 0 to 1 starts the detector from its initial state: the stored matrix is set to 2^29 I in one initialization pass, the means are cleared, every target is marked invalid, and ``RESULTS`` and ``pixel_count`` restart at 0. Pixels that are waiting in the FIFO are kept and processed after the start.
 
-Writing ``RUN`` to 0 stops the detector at the end of the pass in progress. The pixel whose update is then due gets one more pass, so that its result leaves, and the detector then stays idle. While ``RUN`` is 0 the FIFO keeps accepting pixels until it is full.
+Writing ``RUN`` to 0 stops the mean tracker from starting new pixels. The detector completes the pass in progress, runs update passes while a pixel's samples are ready, then a drain pass for the pixel it holds, and then stays idle. So every pixel that the mean tracker has taken from the FIFO produces a result. While ``RUN`` is 0 the FIFO keeps accepting pixels until it is full, and those pixels are processed after the next start.
 
 A ``MATRIX_DATA`` read while a pass is in progress waits for the end of the pass. With the detector stopped and idle it reads the matrix at once. The matrix is not reset, so it is meaningful only after a start.
 
@@ -300,13 +311,13 @@ Order of requests that meet
    * - ``K``, ``RX_THRESHOLD`` or ``TARGET_THRESHOLD`` written while pixels flow
      - each pass and each pixel of the mean tracker reads k at its start, and each hit test reads its threshold when it is made. A pass, pixel or test that begins after ``reg_ack`` uses the new value. For one in progress during the transfer the order is free
    * - ``RUN`` cleared in mid-pass
-     - the pass completes, then the held pixel's update pass runs, then the detector is idle
+     - the pass completes, the pixels already taken by the mean tracker are updated and drained, then the detector is idle
    * - ``RUN`` set in mid-pass of a stop
      - the stop completes first, then the start begins with its initialization pass
    * - core reset during a register transfer
-     - ``reg_ack`` is held until the core is out of reset, and the access is then made. A write that was made before the reset is cleared by it
+     - ``reg_ack`` is held until the core is out of reset, and the access is then made. A configuration write that was made before the reset is cleared by it. Target words are in the SRAM and survive
    * - register-port reset during a transfer
-     - the transfer is abandoned without an acknowledge; the order is free as to whether a write that was in flight took effect
+     - the transfer is abandoned without an acknowledge. The core abandons a request whose level falls before the access is made, and the register side samples no new request until the core's acknowledge level has fallen. Whether a write that was in flight took effect is free
 
 Resets
 ------
@@ -323,14 +334,14 @@ Each clock domain has an active-low reset that is asserted asynchronously and re
      - First cycle after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF), ``DROPS``, ``RESULTS``, target valid flags, the core side of the register crossing
+     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF, ``DITHER`` 0), ``DROPS``, ``RESULTS``, target valid flags, ``FAULT``, the core side of the register crossing
      - ``pix_tready`` 0, ``res_tvalid`` 0
      - the reset is released into the core two ``clk`` edges after ``rst_n`` rises. ``pix_tready`` rises at the next edge, and the FIFO drops beats up to the next ``pix_tlast``
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register-port side of the crossing only; configuration, targets and the detector are unchanged
      - ``reg_ack`` 0, ``reg_rdata`` 0
-     - a request is sampled from the third ``reg_clk`` edge after ``reg_rst_n`` rises
+     - a request is sampled from the third ``reg_clk`` edge after ``reg_rst_n`` rises, once the core's acknowledge level has fallen
    * - both
      - both lengths
      - both sets
@@ -352,15 +363,15 @@ Each band b has a mean m(b), an unsigned 30-bit number with 14 fraction bits. Fo
 .. code-block:: text
 
    diff(b)  = x(b) * 2^14 - m(b)
-   r(b)     = sat_16( floor((diff(b) + 2^13) / 2^14) + dither(b) )
+   r(b)     = sat_16( floor((diff(b) + 2^13) / 2^14) + dither(b) * 2^a )
    m'(b)    = m(b) + floor(diff(b) / 2^k)
 
-The first pixel after a start sets m(b) = x(b) * 2^14 before r is formed, so its diff is zero. The dither is +1 or -1 from a 32-bit Galois LFSR, set to 0x00000001 at each start and stepped before each pair of bands: for beat w, ``L = (L >> 1) ^ (L[0] ? 0x80200003 : 0)``, then dither(2w) is +1 if L[0] is 1 and -1 if not, and dither(2w+1) is the same of L[1]. The dither keeps a minimum variance in every band, so a dead or clipped band cannot drive its inverse-covariance entries up without bound.
+The first pixel after a start sets m(b) = x(b) * 2^14 before r is formed, so its diff is zero. k and the dither amplitude a are read at the start of each pixel. The dither is +1 or -1 from a 32-bit Galois LFSR, set to 0x00000001 at each start and stepped before each pair of bands: for beat w, ``L = (L >> 1) ^ (L[0] ? 0x80200003 : 0)``, then dither(2w) is +1 if L[0] is 1 and -1 if not, and dither(2w+1) is the same of L[1]. The dither keeps a minimum variance of 2^2a in every band, so a dead or clipped band cannot drive its inverse-covariance entries up without bound. It also acts as diagonal loading, which bounds the spread of the background's eigenvalues that the 16-bit u and g must resolve (see Limits of the formats).
 
 Stored matrix
 ~~~~~~~~~~~~~
 
-The matrix Q is 32 x 32 signed 32-bit words, stored exactly symmetric. It equals the true inverse covariance P times a positive scalar mu that pass control keeps as two floating values, tau = lambda mu and nu = 1 / mu. The forgetting by lambda = 1 - 2^-k is therefore applied to tau and nu, and the lanes only subtract the rank-one term. A start sets Q = 2^29 I, tau = lambda 2^29 and nu = 2^-29.
+The matrix Q is 32 x 32 signed 32-bit words, stored exactly symmetric. It equals the true inverse covariance P times a positive scalar mu that pass control keeps as two floating values, tau = lambda mu and nu = 1 / mu. The forgetting by lambda = 1 - 2^-k is therefore applied to tau and nu, and the lanes only subtract the rank-one term. A start sets Q = 2^29 I with mu = 2^45, so the estimate starts from P = 2^-16 I, a prior that decays by lambda every pass: tau = mul(LAM[k], (2^23, 22)) and nu = (2^23, -68).
 
 Vector elements
 ~~~~~~~~~~~~~~~
@@ -386,13 +397,13 @@ Pass control and detect hold their scalars as F = (m, x), m an unsigned 24-bit m
    * - Operation
      - Definition
    * - ``to_F(n)``, n >= 0 an integer
-     - b = bitlen(n); (n >> (b - 24), b - 24) for b >= 24, (n << (24 - b), b - 24) for b < 24
+     - zero for n = 0; else b = bitlen(n), and (n >> (b - 24), b - 24) for b >= 24, (n << (24 - b), b - 24) for b < 24
    * - ``mul(a, c)``
      - p = a.m c.m; (p >> 24, a.x + c.x + 24) if p >= 2^47, else (p >> 23, a.x + c.x + 23); zero if either is zero
    * - ``add(a, c)``
-     - with a.x >= c.x: t = a.m + (c.m >> (a.x - c.x)); (t >> 1, a.x + 1) if t >= 2^24, else (t, a.x)
+     - the other operand if one is zero; else with a.x >= c.x: t = a.m + (c.m >> min(24, a.x - c.x)); (t >> 1, a.x + 1) if t >= 2^24, else (t, a.x)
    * - ``sub0(a, c)``
-     - zero if c >= a; else t = a.m - (c.m >> (a.x - c.x)), shifted left until bit 23 is set, with x lowered by the same count
+     - zero if c >= a; a if c is zero; else t = a.m - (c.m >> min(24, a.x - c.x)), shifted left until bit 23 is set, with x lowered by the same count
    * - ``max(a, c)``, ``a >= c``
      - by value: a larger exponent wins, then a larger mantissa; zero is the least
    * - ``scale(a, n)``
@@ -405,6 +416,8 @@ Pass control and detect hold their scalars as F = (m, x), m an unsigned 24-bit m
      - (2^24 - 2^(24-k), -24), the value of lambda
    * - ``LINV[k]``
      - (floor(2^(23+k) / (2^k - 1)), -23), the value of 1 / lambda
+   * - ``ONE``
+     - (2^23, -23)
 
 Passes
 ------
@@ -493,22 +506,25 @@ The term max(tau, e / 1024) caps the weight of an extreme pixel, so that P'(i,i)
    skip = scale(ef, 16) < tau            (e of the pixel updated in this pass)
    tau' = scale(skip ? tau : mul(tau, LAM[k]), sh)
    nu'  = scale(skip ? nu  : mul(nu, LINV[k]), -sh)
+   W'   = skip ? add(W, ONE) : add(mul(W, LAM[k]), ONE)
 
-A prime pass counts as skip. Skipping the forgetting for a pixel whose d = e nu lies below lambda 2^-16 stops Q from growing under a constant background.
+W is the weight of the pixels in the estimate, about 2^k in a long stream, and a start sets it to zero. A prime pass counts as skip for tau and nu and leaves W unchanged. Skipping the forgetting for a pixel whose d = e nu lies below lambda 2^-16 stops Q from growing under a constant background.
 
 Scores and hit tests
 ~~~~~~~~~~~~~~~~~~~~
 
-For the pixel whose u' was formed in pass n, with tau and nu after pass n:
+For the pixel whose u' was formed in pass n, with tau, nu and W after pass n:
 
 .. code-block:: text
 
-   rx_score = score(scale(mul(ef, nu), k + 4))
+   rx_score = score(scale(mul(mul(ef, nu), W), 4))
    c(q)     = sum over i of t_q(i) m_u'(i) 2^x_u'(i)          exact, t_q(i) signed 16-bit
    cf(q)    = to_F(|c(q)|),   c2(q) = mul(cf(q), cf(q))
-   mf(q)    = 0 if D(q) is zero, else score(scale(mul(mul(c2(q), nu), recip(D(q))), k + 4))
+   mf(q)    = 0 if D(q) is zero or c(q) <= 0,
+              else score(scale(mul(mul(mul(c2(q), nu), W), recip(D(q))), 4))
+   settled  = W >= 2^(k-1),  that is W nonzero and W.x + 23 >= k - 1
 
-Here k is the value of the pass that formed u', and D(q) is the denominator before the update that uses this pixel. The scores are normalized to about 32 for a background pixel of 32 bands.
+Here k is the value of the pass that formed u', and D(q) is the denominator before the update that uses this pixel. Multiplying by W makes the scores independent of k and of the time since a start. A background pixel of 32 bands scores about 32 in ``rx_score`` (512 codes) and about 1 in a target score (16 codes). A target scores only when the correlation is positive, so a pixel darker than the background along the target does not hit. While ``settled`` is 0, every hit bit is 0.
 
 Denominators
 ~~~~~~~~~~~~
@@ -532,6 +548,16 @@ Target validity
 ~~~~~~~~~~~~~~~
 
 A start and a core reset mark every target invalid. A register write to any word of target q marks it invalid. A reseed of q marks it valid only if the buffer load that fed it began after the last write to q. An invalid target has no hit and is not a candidate for ``best_target``. ``STATUS`` shows the valid flags.
+
+Estimate fault
+~~~~~~~~~~~~~~
+
+A lane that writes a diagonal entry Q(i,i) of zero or less, in any pass but the initialization pass, sets ``FAULT``. It stays set until the next start or core reset, and every result formed after it has its ``fault`` bit set. The host restarts the estimate by clearing and setting ``RUN``.
+
+Limits of the formats
+~~~~~~~~~~~~~~~~~~~~~
+
+The row scalar and the product are rounded to 16 bits, as the requirements ask, so an update resolves the matrix to about 2^-15 of its largest eigenvalue. A background whose band covariance has eigenvalues spread by more than about 2^13 loses its smallest directions, and Q can become indefinite, which ``FAULT`` reports. The dither adds 2^2a to every eigenvalue, so a dither amplitude near the sensor's noise level keeps the spread within the limit at a small cost in sensitivity. The prior of 2^-16 I protects the first passes after a start in the same way.
 
 Throughput
 ----------

@@ -31,6 +31,10 @@ The review of the plan showed four ways in which fixed formats lose the estimate
      - s = 1 / (max(tau, e / 1024) + e) leaves P'(i,i) at least P(i,i) / 1025
    * - a dead band grows without bound and the block scale erases the others
      - a dither of +1 or -1 on every sample keeps each band's variance at least 1
+   * - scores scaled by 2^k are wrong after a start or a change of k
+     - scores are multiplied by the weight W of the estimate, and hits wait until W reaches 2^(k-1)
+   * - a background with widely spread eigenvalues loses its small directions to the 16-bit rounding
+     - a prior of 2^-16 I, a programmable dither amplitude as diagonal loading, and a sticky fault flag on a non-positive diagonal
    * - one fixed format for u cannot hold an ordinary and an anomalous pixel
      - u and g carry a 16-bit mantissa and an exponent per element
    * - a reseed from rounded entries cancels to a wrong or negative D
@@ -115,13 +119,13 @@ Signals between the units, all on ``clk``:
      - ``smp_ready``: a sample array is free; the mean tracker starts a pixel only while it is high
    * - ``htd_pass``
      - ``htd_mean``
-     - ``start`` (one-cycle pulse at the start of an initialization pass: clear the means and the LFSR), ``k[3:0]``
+     - ``start`` (one-cycle pulse at the start of an initialization pass: clear the means and the LFSR), ``run`` (high from that pulse until ``RUN`` is cleared; the mean tracker starts a pixel only while it is high), ``k[3:0]``
    * - ``htd_regs``
      - core
-     - ``cfg_run``, ``cfg_k[3:0]``, ``cfg_rx_thr[15:0]``, ``cfg_tgt_thr[127:0]`` (target q in bits 16q+15:16q), ``mat_req``, ``mat_index[9:0]``
+     - ``cfg_run``, ``cfg_k[3:0]``, ``cfg_rx_thr[15:0]``, ``cfg_tgt_thr[127:0]`` (target q in bits 16q+15:16q), ``mat_req``, ``mat_index[9:0]``; ``cfg_dither[2:0]`` to ``htd_mean``
    * - core
      - ``htd_regs``
-     - ``mat_ack``, ``mat_data[31:0]``, ``st_running``, ``st_busy``, ``st_valid[7:0]``, ``st_results[31:0]``, ``st_level[5:0]``, ``st_drops[15:0]``
+     - ``mat_ack``, ``mat_data[31:0]``, ``st_running``, ``st_busy``, ``st_fault``, ``st_valid[7:0]``, ``st_results[31:0]``, ``st_level[5:0]``, ``st_drops[15:0]``
    * - ``htd_regs``
      - ``htd_detect``
      - ``tgt_req``, ``tgt_we``, ``tgt_addr[7:0]``, ``tgt_wdata[31:0]``
@@ -139,7 +143,7 @@ Detect is timed by its own counter from ``pass_start``, so its only ties to the 
      - Signals
    * - ``htd_pass``
      - ``htd_detect``
-     - ``start`` (initialization pass: every target invalid, result count 0); ``pass_start`` (one-cycle pulse as a prime, update or drain pass begins) with ``pass_update`` (1 for update and drain), ``pass_sh[3:0]`` (signed), ``pass_s_m[23:0]``, ``pass_s_x[9:0]``, ``score_k[3:0]`` (k of the pass that formed u'), ``rx_m[23:0]``, ``rx_x[9:0]`` (ef of the pixel being updated), ``nu_m[23:0]``, ``nu_x[9:0]`` (nu before this pass's update), all held from ``pass_start`` to the next; ``tload_start`` with ``tload_q[2:0]`` (load target q into the target buffer for the next pass); ``reseed_valid`` with ``reseed_q[2:0]`` and ``reseed_sum[73:0]`` (signed, the exact sum of t_q*(i) w(i))
+     - ``start`` (initialization pass: every target invalid, result count 0); ``pass_start`` (one-cycle pulse as a prime, update or drain pass begins) with ``pass_update`` (1 for update and drain), ``pass_sh[3:0]`` (signed), ``pass_s_m[23:0]``, ``pass_s_x[9:0]``, ``score_k[3:0]`` (k of the pass that formed u'), ``w_m[23:0]``, ``w_x[9:0]`` (W after the pass that formed u'), ``fault`` (the estimate fault flag), ``rx_m[23:0]``, ``rx_x[9:0]`` (ef of the pixel being updated), ``nu_m[23:0]``, ``nu_x[9:0]`` (nu before this pass's update), all held from ``pass_start`` to the next; ``tload_start`` with ``tload_q[2:0]`` (load target q into the target buffer for the next pass); ``reseed_valid`` with ``reseed_q[2:0]`` and ``reseed_sum[73:0]`` (signed, the exact sum of t_q*(i) w(i))
    * - ``htd_detect``
      - ``htd_pass``
      - ``res_busy``: a result is waiting behind the output register, so no update or drain pass may start
@@ -176,6 +180,11 @@ A pass is 256 streaming cycles, one entry per lane per cycle, followed by the tu
      - block scale, saturation, write register, SRAM write
 
 The table counts every register on the chain, the lanes' copies of g included, so the turnaround is 14 cycles and a pixel takes 270 cycles, or 277,800 pixels/s. Rows 4 to 31 of g are formed by the g multiplier in pass control during the pass, ahead of their first use.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the scan-inserted netlist over the core area less the macros' area. The six macros take 1,238,101 um2, so with C the cell area the core is 1,238,101 + C / 0.44 um2 at 44%, in an outline of 1.5:1 with the long sides north and south. The floorplan document gives the outline derived from the measured C, the macro rows, the channels, the placement regions, the pins and the power grid.
 
 Clocks and resets
 -----------------
