@@ -557,7 +557,7 @@ A lane that writes a diagonal entry Q(i,i) of zero or less, in any pass but the 
 Limits of the formats
 ~~~~~~~~~~~~~~~~~~~~~
 
-The row scalar and the product are rounded to 16 bits, as the requirements ask, so an update resolves the matrix to about 2^-15 of its largest eigenvalue. A background whose band covariance has eigenvalues spread by more than about 2^13 loses its smallest directions, and Q can become indefinite, which ``FAULT`` reports. The dither adds 2^2a to every eigenvalue, so a dither amplitude near the sensor's noise level keeps the spread within the limit at a small cost in sensitivity. The prior of 2^-16 I protects the first passes after a start in the same way.
+The row scalar and the product are rounded to 16 bits, as the requirements ask, so an update resolves the matrix to about 2^-15 of its largest eigenvalue. A background whose band covariance has eigenvalues spread by more than about 2^13, or a sudden change of the whole scene, can lose the smallest directions, and Q can become indefinite. ``FAULT`` reports this only once a diagonal entry reaches zero or below, which can come later than the loss or not at all, and the scores and scalar exponents after a fault have no meaning until the next start. The dither adds 2^2a to every eigenvalue, so a dither amplitude near the sensor's noise level keeps the spread within the limit at a small cost in sensitivity. The prior of 2^-16 I protects the first passes after a start in the same way.
 
 Throughput
 ----------
