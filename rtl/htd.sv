@@ -129,6 +129,7 @@ module htd #(
   logic                fault;
   logic                st_fault;
   logic                run;
+  logic [2:0]          cfg_dither;
   logic [23:0]         rx_m;
   logic [9:0]          rx_x;
   logic [23:0]         nu_m;
@@ -196,7 +197,9 @@ module htd #(
     .smp_we    (smp_we),
     .smp_word  (smp_word),
     .smp_data  (smp_data),
-    .smp_last  (smp_last)
+    .smp_last  (smp_last),
+    .run        (run),
+    .cfg_dither (cfg_dither)
   );
 
   htd_regs u_regs (
@@ -230,7 +233,9 @@ module htd #(
     .tgt_addr    (tgt_addr),
     .tgt_wdata   (tgt_wdata),
     .tgt_ack     (tgt_ack),
-    .tgt_rdata   (tgt_rdata)
+    .tgt_rdata   (tgt_rdata),
+    .cfg_dither  (cfg_dither),
+    .st_fault    (st_fault)
   );
 
   // Gate the arrays and each lane between passes

@@ -100,8 +100,9 @@ module htd_fifo (
 
   // Offer ready while a slot is free
   // The pins may not feed ready, so the beat that the next edge can take is
-  // assumed to complete a pixel whenever it could. With 31 pixels waiting,
-  // ready therefore drops for one cycle ahead of a beat 15 that has not come.
+  // counted as a complete pixel whenever it would be beat 15 of a kept pixel.
+  // With 31 pixels waiting, ready then falls for a cycle at a time until
+  // beat 15 is taken.
   assign end_possible = pix_tready & ~dropping_next & (beat_count_next == 4'd15);
   assign ready_next   = (level_next < 6'd31) | ((level_next == 6'd31) & ~end_possible);
 

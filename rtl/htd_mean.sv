@@ -15,7 +15,9 @@ module htd_mean (
   output logic        smp_we,
   output logic [3:0]  smp_word,
   output logic [31:0] smp_data,
-  output logic        smp_last
+  output logic        smp_last,
+  input  logic        run,
+  input  logic [2:0]  cfg_dither
 );
 
   logic               busy;
@@ -23,6 +25,7 @@ module htd_mean (
   logic               fresh;
   logic               first_pixel;
   logic [2:0]         k_offset;
+  logic [2:0]         amplitude;
   logic               read_valid;
   logic [3:0]         read_word;
   logic               stage1_valid;
@@ -43,8 +46,8 @@ module htd_mean (
   logic [31:0]        lfsr;
   logic [31:0]        lfsr_seed;
 
-  // Start a pixel when one waits and a sample array is free
-  assign launch = ~busy & pix_avail & smp_ready;
+  // Start a pixel when one waits, a sample array is free and the detector runs
+  assign launch = ~busy & pix_avail & smp_ready & run;
 
   // A start clears the means and the dither for the next pixel to begin,
   // so that a pixel already in flight finishes on the old state.
@@ -54,12 +57,14 @@ module htd_mean (
       fresh       <= 1'b1;
       first_pixel <= 1'b1;
       k_offset    <= 3'd0;
+      amplitude   <= 3'd0;
     end else begin
       if (launch) begin
         busy        <= 1'b1;
         fresh       <= 1'b0;
         first_pixel <= fresh | start;
         k_offset    <= 3'(k - 4'd6);
+        amplitude   <= cfg_dither;
       end else begin
         busy  <= busy & ~smp_last;
         fresh <= fresh | start;
@@ -167,7 +172,7 @@ module htd_mean (
 
     // Round, dither and saturate the sample
     assign whole   = $signed({held_diff[h][24], held_diff[h][24:8]}) + $signed({17'd0, held_diff[h][7]});
-    assign dither  = lfsr[h] ? 18'sd1 : -18'sd1;
+    assign dither  = lfsr[h] ? $signed(18'd1 << amplitude) : -$signed(18'd1 << amplitude);
     assign rounded = whole + dither;
 
     always_comb begin

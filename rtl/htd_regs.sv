@@ -31,7 +31,9 @@ module htd_regs (
   output logic [7:0]   tgt_addr,
   output logic [31:0]  tgt_wdata,
   input  logic         tgt_ack,
-  input  logic [31:0]  tgt_rdata
+  input  logic [31:0]  tgt_rdata,
+  output logic [2:0]   cfg_dither,
+  input  logic         st_fault
 );
 
   localparam logic [9:0] ADDR_CTRL         = 10'h000;
@@ -42,6 +44,7 @@ module htd_regs (
   localparam logic [9:0] ADDR_RESULTS      = 10'h005;
   localparam logic [9:0] ADDR_MATRIX_INDEX = 10'h006;
   localparam logic [9:0] ADDR_MATRIX_DATA  = 10'h007;
+  localparam logic [9:0] ADDR_DITHER       = 10'h010;
 
   logic        host_req;
   logic        host_we;
@@ -57,10 +60,11 @@ module htd_regs (
   logic        request_seen;
   logic        acknowledge;
   logic        abandoned;
-  logic        decoding;
-  logic        settle;
-  logic        core_idle;
   logic        capture;
+  logic        decoding;
+  logic        confirm;
+  logic        proceed;
+  logic        core_idle;
   logic        command_clk;
   logic        command_we;
   logic [9:0]  command_addr;
@@ -68,6 +72,7 @@ module htd_regs (
   logic        is_target;
   logic        is_matrix_read;
   logic        is_threshold;
+  logic        is_control;
   logic        register_access;
   logic        in_flight;
   logic        done;
@@ -89,7 +94,7 @@ module htd_regs (
   // take them at any edge of its own clock.
   assign port_idle   = ~request & ~ack_seen & ~reg_ack & ~answered;
   assign port_start  = port_idle & host_req;
-  assign port_finish = request & ack_seen;
+  assign port_finish = request & ack_seen & ~reg_ack;
 
   always_ff @(posedge reg_clk) begin
     if (~request & ~port_start) begin
@@ -100,10 +105,12 @@ module htd_regs (
   end
 
   // Raise the request level and answer the host
-  // A new request waits for the acknowledge level to fall and is blanked
-  // for the acknowledge cycle and the one after it, because the pin
-  // register still holds the old reg_req then. A core reset can drop the
-  // acknowledge level early, so the blanking does not rely on it.
+  // A new request waits for the acknowledge level to fall, and is blanked in
+  // the cycle after reg_ack, because the pin register still holds the old
+  // reg_req then. A core reset clears the acknowledge at any time, so the
+  // request and reg_ack flops can disagree at that edge. A request that
+  // falls without reg_ack is raised again with the held fields, and one that
+  // stays up with reg_ack falls at the next edge.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       host_req  <= 1'b0;
@@ -113,7 +120,7 @@ module htd_regs (
       reg_rdata <= 32'd0;
     end else begin
       host_req  <= reg_req;
-      request   <= port_start | (request & ~ack_seen);
+      request   <= port_start | (request & ~port_finish & ~reg_ack);
       reg_ack   <= port_finish;
       answered  <= reg_ack;
       reg_rdata <= (port_finish & ~host_we) ? core_rdata : 32'd0;
@@ -127,16 +134,19 @@ module htd_regs (
     .q     (request_seen)
   );
 
+  // Clear the acknowledge synchronizer with the core
+  // The core reset, not the port reset, clears it, so that no reg_ack leaves
+  // while the core is in reset and the level is always known to the port.
+  // Its release needs no synchronizing, because acknowledge is then low.
   htd_sync u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (ack_seen)
   );
 
   // Take the command into the core domain
-  assign core_idle = ~decoding & ~settle & ~tgt_req & ~mat_req & ~acknowledge;
-  assign capture   = core_idle & request_seen;
+  assign core_idle = ~capture & ~decoding & ~confirm & ~tgt_req & ~mat_req & ~acknowledge;
 
   htd_clock_gate u_command_gate (
     .clk     (clk),
@@ -152,10 +162,10 @@ module htd_regs (
   end
 
   // Decode the command
-  assign is_target       = (command_addr[9:8] == 2'b01);
-  assign is_matrix_read  = (command_addr == ADDR_MATRIX_DATA) & ~command_we;
-  assign is_threshold    = (command_addr[9:3] == 7'd1);
-  assign register_access = decoding & ~is_target & ~is_matrix_read;
+  assign is_target      = (command_addr[9:8] == 2'b01);
+  assign is_matrix_read = (command_addr == ADDR_MATRIX_DATA) & ~command_we;
+  assign is_threshold   = (command_addr[9:3] == 7'd1);
+  assign is_control     = (command_addr == ADDR_CTRL) | (command_addr == ADDR_K) | (command_addr == ADDR_DITHER);
 
   always_comb begin
     read_value = 32'd0;
@@ -163,24 +173,30 @@ module htd_regs (
       ADDR_CTRL:         read_value[0]     = cfg_run;
       ADDR_K:            read_value[3:0]   = cfg_k;
       ADDR_RX_THRESHOLD: read_value[15:0]  = cfg_rx_thr;
-      ADDR_STATUS:       read_value[23:0]  = {st_valid, 2'd0, st_level, 6'd0, st_busy, st_running};
+      ADDR_STATUS:       read_value[23:0]  = {st_valid, 2'd0, st_level, 5'd0, st_fault, st_busy, st_running};
       ADDR_DROPS:        read_value[15:0]  = st_drops;
       ADDR_RESULTS:      read_value        = st_results;
       ADDR_MATRIX_INDEX: read_value[9:0]   = mat_index;
+      ADDR_DITHER:       read_value[2:0]   = cfg_dither;
       default:           read_value[15:0]  = is_threshold ? cfg_tgt_thr[16*command_addr[2:0] +: 16] : 16'd0;
     endcase
   end
 
-  // Run the access and hold the acknowledge until the request falls
-  // A request that falls before its access ends was abandoned by a reset
-  // of the register port, and it gets no acknowledge.
-  assign in_flight = decoding | settle | tgt_req | mat_req;
-  assign done      = settle | (tgt_req & tgt_ack) | (mat_req & mat_ack);
+  // Make the access once the request is known to have been up at capture
+  // The synchronizer shows the request level of the capture edge two edges
+  // later. A request that has fallen by then, or at any point before its
+  // access ends, was abandoned by a reset of the register port. It gets no
+  // access if still possible, and no acknowledge.
+  assign proceed         = confirm & request_seen & ~abandoned;
+  assign register_access = proceed & ~is_target & ~is_matrix_read;
+  assign in_flight       = capture | decoding | confirm | tgt_req | mat_req;
+  assign done            = register_access | (tgt_req & tgt_ack) | (mat_req & mat_ack);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capture         <= 1'b0;
       decoding        <= 1'b0;
-      settle          <= 1'b0;
+      confirm         <= 1'b0;
       tgt_req         <= 1'b0;
       mat_req         <= 1'b0;
       abandoned       <= 1'b0;
@@ -190,13 +206,14 @@ module htd_regs (
       write_index     <= 1'b0;
       write_threshold <= 8'd0;
     end else begin
+      capture         <= core_idle & request_seen;
       decoding        <= capture;
-      settle          <= register_access;
-      tgt_req         <= (decoding & is_target) | (tgt_req & ~tgt_ack);
-      mat_req         <= (decoding & is_matrix_read) | (mat_req & ~mat_ack);
+      confirm         <= decoding;
+      tgt_req         <= (proceed & is_target) | (tgt_req & ~tgt_ack);
+      mat_req         <= (proceed & is_matrix_read) | (mat_req & ~mat_ack);
       abandoned       <= in_flight & (abandoned | ~request_seen);
       acknowledge     <= (done & request_seen & ~abandoned) | (acknowledge & request_seen);
-      write_ctrl      <= register_access & command_we & (command_addr[9:1] == 9'd0);
+      write_ctrl      <= register_access & command_we & is_control;
       write_rx        <= register_access & command_we & (command_addr == ADDR_RX_THRESHOLD);
       write_index     <= register_access & command_we & (command_addr == ADDR_MATRIX_INDEX);
       write_threshold <= (register_access & command_we & is_threshold) ? 8'd1 << command_addr[2:0] : 8'd0;
@@ -218,9 +235,6 @@ module htd_regs (
   assign tgt_wdata = command_wdata;
 
   // Write the configuration on gated clocks
-  // The gates also open while the core is in reset. A simulation that
-  // starts with the reset already low sees no reset edge, and these
-  // registers would otherwise never take their reset values.
   always_comb begin
     if (command_wdata[3:0] < 4'd6) begin
       k_clamped = 4'd6;
@@ -233,15 +247,18 @@ module htd_regs (
 
   htd_clock_gate u_ctrl_gate (
     .clk     (clk),
-    .en      (write_ctrl | ~rst_n),
+    .en      (write_ctrl),
     .test_en (scan_en),
     .gclk    (ctrl_clk)
   );
 
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_run <= 1'b0;
-      cfg_k   <= 4'd6;
+      cfg_run    <= 1'b0;
+      cfg_k      <= 4'd6;
+      cfg_dither <= 3'd0;
+    end else if (command_addr[4]) begin
+      cfg_dither <= command_wdata[2:0];
     end else if (command_addr[0]) begin
       cfg_k <= k_clamped;
     end else begin
@@ -251,7 +268,7 @@ module htd_regs (
 
   htd_clock_gate u_rx_gate (
     .clk     (clk),
-    .en      (write_rx | ~rst_n),
+    .en      (write_rx),
     .test_en (scan_en),
     .gclk    (rx_clk)
   );
@@ -266,7 +283,7 @@ module htd_regs (
 
   htd_clock_gate u_index_gate (
     .clk     (clk),
-    .en      (write_index | ~rst_n),
+    .en      (write_index),
     .test_en (scan_en),
     .gclk    (index_clk)
   );
@@ -282,7 +299,7 @@ module htd_regs (
   for (genvar q = 0; q < 8; q++) begin : g_threshold
     htd_clock_gate u_gate (
       .clk     (clk),
-      .en      (write_threshold[q] | ~rst_n),
+      .en      (write_threshold[q]),
       .test_en (scan_en),
       .gclk    (threshold_clk[q])
     );
