@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 55,
+    "seconds": 25,
     "plusargs": [
       "+run=workload",
       "+run=symmetry_k6",

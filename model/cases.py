@@ -741,7 +741,9 @@ def limits():
     case.write(CTRL, 0)
     case.read(STATUS)
     case.write(CTRL, 1)
-    case.read(STATUS)
+
+    # Mask BUSY here, since the initialization pass may still run when the read lands
+    case.expect_read(STATUS, case.block.read(STATUS), 0x00FF3F05)
     case.stream(good_pixels(scene, 6))
     case.quiet()
 
