@@ -482,6 +482,9 @@ def scale_steps():
     return case
 
 
+DROPOUT_BANDS = (12, 20, 21)
+
+
 def clipped_texture():
     case = Case("clipped_texture")
     rng = np.random.default_rng(707)
@@ -502,11 +505,23 @@ def clipped_texture():
     glint[0] += 20010
     after = [as_pixel(scene.draw()) for _ in range(10)]
     case.stream(textured + dead + [glint] + after)
+
+    # Send a dropout far below the mean, so that its samples saturate at -32768
+    case.block.process()
+    dropout = as_pixel(scene.draw())
+    for b in DROPOUT_BANDS:
+        dropout[b] = 0
+    low = min(case.block.mean.means[b] for b in DROPOUT_BANDS) >> 14
+    if low < 32768 + 1000:
+        raise ModelError("clipped_texture: the dropout does not saturate its samples")
+    case.stream([dropout] + [as_pixel(scene.draw()) for _ in range(8)])
     case.quiet()
     glint_index = 2000 + len(textured) + len(dead)
+    dropout_index = glint_index + 1 + len(after)
     smallest = min(case.block.detector.Q[i][i] for i in range(BANDS))
-    case.notes.append("glint rx_score %d, smallest diagonal entry at the end %d"
-                      % (case.block.results[glint_index] & 0xFFFF, smallest))
+    case.notes.append("glint rx_score %d, dropout rx_score %d, smallest diagonal entry at the end %d"
+                      % (case.block.results[glint_index] & 0xFFFF, case.block.results[dropout_index] & 0xFFFF,
+                         smallest))
     entries = [(i, i) for i in range(BANDS)]
     entries += [(i, j) for i in (0, 7) for j in range(BANDS) if j != i]
     entries += [(j, i) for i in (0, 7) for j in range(BANDS) if j not in (0, 7)]
@@ -720,12 +735,32 @@ def limits():
     case.quiet()
     case.read(RESULTS)
 
+    # Mark target 1 invalid, to be reseeded while its result waits behind the output
+    case.write(K_REG, 6)
+    case.write(TARGET_THRESHOLD + 1, 0)
+    case.write(TARGET_BASE + 32, targets[1][0] & 0xFFFF)
+    if case.block.detector.updates % TARGETS != 0:
+        raise ModelError("limits: the held result's pass does not reseed target 1")
+
     # Hold res_tready low until the FIFO is full
+    first = len(case.block.results)
+    held = good_pixels(scene, 35)
+    held[1] = as_pixel(np.array(held[1]) + 150 * unit(targets[1]))
     case.action("tready 0")
-    case.stream(good_pixels(scene, 35))
+    case.stream(held)
+
+    # Read K a while, so that the stall settles before res_tready rises
+    for _ in range(24):
+        case.expect_read(K_REG, 6, 0xF)
     case.action("tready 256")
     case.stream(good_pixels(scene, 5))
     case.quiet()
+    beat = case.block.results[first + 1]
+    score = case.block.marks[first + 1][1]
+    if not (beat >> 28) & 1 or score == 0 or (beat >> 18) & 1:
+        raise ModelError("limits: target 1 gives no settled score in the held result")
+    case.notes.append("held result %d: target 1 scores %d while invalid, reseeded before the result leaves"
+                      % (first + 1, score))
 
     # Restart on a scene that sets FAULT, stop and start again
     case.write(CTRL, 0)
