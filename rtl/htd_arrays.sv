@@ -63,6 +63,7 @@ module htd_arrays (
   logic                       fill_now;
   logic                       pick;
   logic [7:0]                 count;
+  logic [7:0]                 count_next;
   logic [7:0]                 entry;
 
   // Registered writes from the mean tracker and detect
@@ -154,16 +155,14 @@ module htd_arrays (
   assign smp_busy  = filling;
 
   // Count the columns of a pass
+  assign count_next = launch ? 8'd0 : ((count != 8'd255) ? count + 8'd1 : count);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 8'd255;
       entry <= 8'd255;
     end else begin
-      if (launch) begin
-        count <= 8'd0;
-      end else if (count != 8'd255) begin
-        count <= count + 8'd1;
-      end
+      count <= count_next;
       entry <= count;
     end
   end
@@ -210,8 +209,13 @@ module htd_arrays (
   // product with s always has one of two lengths. The operand leads the
   // broadcast by one cycle, because g(j) is formed a cycle before the
   // lanes register their entry.
-  assign head_m = prod_m[count[4:0]];
-  assign head_x = prod_x[count[4:0]];
+  // Fetch the column a cycle early from the count's next value, taking the
+  // product that a launch copies in the same edge. The register then always
+  // equals prod[count] and keeps the 32-way selection out of the shift.
+  always_ff @(posedge clk) begin
+    head_m <= launch ? next_m[0] : prod_m[count_next[4:0]];
+    head_x <= launch ? next_x[0] : prod_x[count_next[4:0]];
+  end
 
   htd_bitlen #(
     .W (16)

@@ -74,6 +74,7 @@ module htd_det_engine (
   logic         begin_prime;
   logic         apply_reseed;
   logic [2:0]   target;
+  logic [2:0]   target_next;
 
   logic [23:0]  s_m;
   logic [9:0]   s_x;
@@ -121,6 +122,7 @@ module htd_det_engine (
   logic [9:0]   work_x;
 
   logic [33:0]  denominator [8];
+  logic [33:0]  den_selected;
   logic [23:0]  den_m;
   logic [9:0]   den_x;
   logic [33:0]  den_new;
@@ -154,7 +156,7 @@ module htd_det_engine (
   logic [15:0]  score_b_value;
   logic [15:0]  score_store [8];
   logic [15:0]  stored_score;
-  logic [15:0]  target_threshold;
+  logic [7:0]   target_above;
   logic         target_candidate;
 
   logic [15:0]  rx_score;
@@ -190,8 +192,16 @@ module htd_det_engine (
     assign denominator[t] = value;
   end
 
-  assign den_m    = denominator[target][33:10];
-  assign den_x    = denominator[target][9:0];
+  // Register the denominator of the next target
+  // The copy is taken from the target's next value and bypasses a write
+  // landing in the same edge, so it always equals denominator[target]. It
+  // keeps the eight-way selection out of the seed and subtraction paths.
+  always_ff @(posedge clk) begin
+    den_selected <= den_write[target_next] ? den_new : denominator[target_next];
+  end
+
+  assign den_m    = den_selected[33:10];
+  assign den_x    = den_selected[9:0];
   assign den_zero = !den_m[23];
 
   // Queue pass and start events behind the job in progress
@@ -366,6 +376,16 @@ module htd_det_engine (
   assign recip_h = 41'((42'd1 << 41) - {1'b0, accumulator[40:0]});
   assign recip_y = accumulator[56:33];
 
+  // Step the target
+  always_comb begin
+    target_next = target;
+    if (begin_update || begin_prime) begin
+      target_next = 3'd0;
+    end else if (!mul_load && (state == PRIME || state == NORMALIZE || state == HIT_TEST || (state == WAIT_CF && cf_full))) begin
+      target_next = target + 3'd1;
+    end
+  end
+
   // Sequence the engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,6 +396,7 @@ module htd_det_engine (
       owe_reseed <= 1'b0;
       job_update <= 1'b0;
     end else begin
+      target <= target_next;
       if (mul_load) begin
         state      <= MULTIPLY;
         mul_return <= load_return;
@@ -386,12 +407,10 @@ module htd_det_engine (
             if (apply_reseed) begin
               owe_reseed <= 1'b0;
             end else if (begin_prime) begin
-              state  <= PRIME;
-              target <= 3'd0;
+              state <= PRIME;
             end
           end
           PRIME: begin
-            target <= target + 3'd1;
             if (target == 3'd7) begin
               state <= IDLE;
             end
@@ -417,8 +436,7 @@ module htd_det_engine (
           end
           WAIT_CF: begin
             if (cf_full) begin
-              target <= target + 3'd1;
-              state  <= TARGET;
+              state <= TARGET;
               if (target == 3'd7) begin
                 state <= FINISH;
               end
@@ -431,8 +449,7 @@ module htd_det_engine (
             state <= NORMALIZE;
           end
           NORMALIZE: begin
-            target <= target + 3'd1;
-            state  <= TARGET;
+            state <= TARGET;
             if (target == 3'd7) begin
               state <= FINISH;
             end
@@ -443,7 +460,6 @@ module htd_det_engine (
             end
           end
           HIT_TEST: begin
-            target <= target + 3'd1;
             if (target == 3'd7) begin
               state      <= IDLE;
               job_update <= 1'b0;
@@ -455,7 +471,6 @@ module htd_det_engine (
         endcase
       end
       if (begin_update) begin
-        target     <= 3'd0;
         owe_reseed <= 1'b1;
         job_update <= 1'b1;
       end
@@ -612,8 +627,22 @@ module htd_det_engine (
   end
 
   assign stored_score     = score_store[target];
-  assign target_threshold = cfg_tgt_thr[16 * target +: 16];
   assign target_candidate = target_valid[target] && (!found || stored_score > best_score);
+
+  // Compare every target with its threshold in parallel
+  // Only the enable depends on the target, so the score selection stays out
+  // of the hit path.
+  for (genvar q = 0; q < 8; q++) begin : g_hit
+    assign target_above[q] = score_store[q] > cfg_tgt_thr[16 * q +: 16];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      if (!job_done && state == HIT_TEST && target == 3'(q)) begin
+        hits[q] <= settled && target_valid[q] && target_above[q];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (job_done) begin
@@ -622,7 +651,6 @@ module htd_det_engine (
       found       <= 1'b0;
       rx_hit      <= settled && rx_score > cfg_rx_thr;
     end else if (state == HIT_TEST) begin
-      hits[target] <= settled && target_valid[target] && stored_score > target_threshold;
       if (target_candidate) begin
         best_target <= target;
         best_score  <= stored_score;

@@ -47,23 +47,25 @@ module htd_lane #(
 
   // Entry registers
   logic               e_valid;
-  logic               e_lower;
+  logic               lower;
   logic               e_diag;
   logic               e_first;
   logic               e_last;
   logic [7:0]         e_addr;
-  logic [15:0]        e_u_m;
-  logic [5:0]         e_u_x;
   logic [15:0]        e_g_m;
   logic [7:0]         e_g_x;
   logic [15:0]        e_r;
   logic [15:0]        e_t;
   logic [15:0]        own_m;
   logic [5:0]         own_x;
+  logic [15:0]        own_m_next;
+  logic [5:0]         own_x_next;
 
   // Own row values captured on the diagonal
   logic [15:0]        og_m;
   logic [7:0]         og_x;
+  logic [15:0]        og_m_next;
+  logic [7:0]         og_x_next;
   logic [15:0]        own_r;
   logic [15:0]        own_t;
   logic [15:0]        hold_r;
@@ -209,29 +211,32 @@ module htd_lane #(
     end
   end
 
+  assign lower = column <= row;
+
   always_ff @(posedge clk) begin
-    e_lower <= (column <= row);
     e_diag  <= (column == row);
     e_first <= (column == 5'd0);
     e_last  <= (column == 5'd31);
     e_addr  <= rd_addr;
-    e_u_m   <= bc_u_m;
-    e_u_x   <= bc_u_x;
     e_g_m   <= h_m;
     e_g_x   <= h_x;
     e_r     <= bc_r;
     e_t     <= bc_t;
-    if (stream && column == 5'd0) begin
-      own_m <= own_u_m;
-      own_x <= own_u_x;
-    end
+    own_m   <= own_m_next;
+    own_x   <= own_x_next;
   end
 
+  assign own_m_next = (stream && column == 5'd0) ? own_u_m : own_m;
+  assign own_x_next = (stream && column == 5'd0) ? own_u_x : own_x;
+
   // Capture the own row's g, r' and t on the diagonal
+  assign og_m_next = (e_valid && e_diag) ? e_g_m : og_m;
+  assign og_x_next = (e_valid && e_diag) ? e_g_x : og_x;
+
   always_ff @(posedge clk) begin
+    og_m <= og_m_next;
+    og_x <= og_x_next;
     if (e_valid && e_diag) begin
-      og_m  <= e_g_m;
-      og_x  <= e_g_x;
       own_r <= e_r;
       own_t <= e_t;
     end
@@ -243,11 +248,15 @@ module htd_lane #(
 
   // Pick the operands of the rank-one term
   // On and left of the diagonal the term is u(i) g(j), right of it g(i) u(j),
-  // so both halves of the matrix receive the same rounded product.
-  assign a_m = e_lower ? own_m : og_m;
-  assign a_x = e_lower ? {2'b00, own_x} : og_x;
-  assign b_m = e_lower ? e_g_m : e_u_m;
-  assign b_x = e_lower ? e_g_x : {2'b00, e_u_x};
+  // so both halves of the matrix receive the same rounded product. The
+  // choice is registered with the entry, from the next values of the own
+  // row registers, to keep the wide select out of the multiplier path.
+  always_ff @(posedge clk) begin
+    a_m <= lower ? own_m_next : og_m_next;
+    a_x <= lower ? {2'b00, own_x_next} : og_x_next;
+    b_m <= lower ? h_m : bc_u_m;
+    b_x <= lower ? h_x : {2'b00, bc_u_x};
+  end
 
   // Clamp the exponent
   assign sum_x = 9'(a_x) + 9'(b_x);

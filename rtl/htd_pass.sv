@@ -196,11 +196,15 @@ module htd_pass (
   logic [73:0]        e_acc;
   logic               r_run;
   logic [3:0]         r_step;
+  logic [3:0]         r_step_next;
+  logic               r_begin;
   logic [2:0]         r_group;
   logic [1:0]         r_lane;
   logic [1:0]         r_chunk;
+  logic [1:0]         r_chunk_next;
   logic [52:0]        r_w;
   logic [14:0]        r_part;
+  logic [15:0]        r_t;
   logic [8:0][30:0]   r_rows;
   logic [30:0]        r_sum;
   logic [30:0]        r_carry;
@@ -243,6 +247,8 @@ module htd_pass (
   logic               f_cap;
   logic [24:0]        den_sum;
   logic signed [9:0]  den_sum_x;
+  logic [24:0]        den_raw;
+  logic signed [9:0]  den_raw_x;
   logic [23:0]        den_m;
   logic signed [9:0]  den_x;
 
@@ -274,13 +280,14 @@ module htd_pass (
   logic [41:0]        h_next_carry;
   logic [41:0]        h1_sum;
   logic [41:0]        h1_carry;
-  logic signed [9:0]  h1_x;
+  logic signed [9:0]  h_sum_x;
+  logic [7:0]         h1_x24;
+  logic [7:0]         h1_x25;
   logic [41:0]        h_product;
   logic               h_big;
   logic [16:0]        h_round24;
   logic [16:0]        h_round25;
   logic [16:0]        h_mant;
-  logic signed [9:0]  h_exp;
 
   // Decide the next pass
   // A decision is taken in the last cycle of a pass or while idle, so that
@@ -543,6 +550,9 @@ module htd_pass (
   // Each row group's four rows take 16 steps, which end before the next
   // group's rows are ready. The last group runs on into the next pass, so
   // it carries its own target number and pass kind.
+  assign r_begin     = pos[4:0] == 5'd7 && pos >= 9'd39 && pos <= 9'd263;
+  assign r_step_next = r_begin ? 4'd0 : (r_run ? r_step + 4'd1 : r_step);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_run        <= 1'b0;
@@ -554,13 +564,12 @@ module htd_pass (
       reseed_ud    <= 1'b0;
       reseed_valid <= 1'b0;
     end else begin
-      if (pos[4:0] == 5'd7 && pos >= 9'd39 && pos <= 9'd263) begin
+      r_step <= r_step_next;
+      if (r_begin) begin
         r_run   <= 1'b1;
-        r_step  <= 4'd0;
         r_group <= 3'(pos[7:5] - 3'd1);
       end else if (r_run) begin
-        r_run  <= r_step != 4'd15;
-        r_step <= r_step + 4'd1;
+        r_run <= r_step != 4'd15;
       end
       if (pos == 9'd263) begin
         reseed_ud <= is_ud;
@@ -572,16 +581,22 @@ module htd_pass (
     end
   end
 
-  assign r_lane  = r_step[3:2];
-  assign r_chunk = ~r_step[1:0];
-  assign r_w     = w_row[r_lane];
+  // Select the operands of the next step a cycle ahead
+  // A lane's rows are loaded before its group's first step and stay until
+  // the next group's rows arrive after its last step, so the registered
+  // operands equal the rows seen at the step itself.
+  assign r_chunk      = ~r_step[1:0];
+  assign r_chunk_next = ~r_step_next[1:0];
+  assign r_lane       = r_step_next[3:2];
+  assign r_w          = w_row[r_lane];
 
-  always_comb begin
-    case (r_chunk)
-      2'd3:    r_part = {{4{r_w[52]}}, r_w[52:42]};
-      2'd2:    r_part = {1'b0, r_w[41:28]};
-      2'd1:    r_part = {1'b0, r_w[27:14]};
-      default: r_part = {1'b0, r_w[13:0]};
+  always_ff @(posedge clk) begin
+    r_t <= t_row[r_lane];
+    case (r_chunk_next)
+      2'd3:    r_part <= {{4{r_w[52]}}, r_w[52:42]};
+      2'd2:    r_part <= {1'b0, r_w[41:28]};
+      2'd1:    r_part <= {1'b0, r_w[27:14]};
+      default: r_part <= {1'b0, r_w[13:0]};
     endcase
   end
 
@@ -591,7 +606,7 @@ module htd_pass (
     .SIGNED_B (1'b1),
     .W        (31)
   ) u_r_booth (
-    .a      (t_row[r_lane]),
+    .a      (r_t),
     .b      (r_part),
     .negate (1'b0),
     .rows   (r_rows)
@@ -708,13 +723,19 @@ module htd_pass (
 
   always_ff @(posedge clk) begin
     if (pos == 9'd268) begin
-      den_m     <= den_sum[24] ? den_sum[24:1] : den_sum[23:0];
-      den_x     <= den_sum_x + {9'd0, den_sum[24]};
+      den_raw   <= den_sum;
+      den_raw_x <= den_sum_x;
       ef_m      <= f_m;
       ef_x      <= f_x;
       skip_held <= ~f_any | f_skip_below | (f_skip_level & (f_m < tau_m));
     end
   end
+
+  // Normalize den as the shared multiplier loads it
+  // The sum is kept raw, so that its carry out does not also select the
+  // mantissa in the cycle of the add.
+  assign den_m = den_raw[24] ? den_raw[24:1] : den_raw[23:0];
+  assign den_x = den_raw_x + {9'd0, den_raw[24]};
 
   // Look up lambda and 1/lambda
   function automatic logic [23:0] lambda_of(input logic [3:0] exponent);
@@ -933,10 +954,25 @@ module htd_pass (
     .carry (h_next_carry)
   );
 
+  // Clamp the exponent to the range that can change a clamped sum
+  // Both candidates are clamped ahead of the product, which only picks one.
+  function automatic logic [7:0] g_exponent(input logic signed [9:0] exponent);
+    if (exponent < -10'sd96) begin
+      return -8'sd96;
+    end else if (exponent > 10'sd5) begin
+      return 8'sd5;
+    end else begin
+      return 8'(exponent);
+    end
+  endfunction
+
+  assign h_sum_x = s_x + 10'($signed(hn_x));
+
   always_ff @(posedge clk) begin
     h1_sum   <= h_next_sum;
     h1_carry <= h_next_carry;
-    h1_x     <= s_x + 10'($signed(hn_x));
+    h1_x24   <= g_exponent(h_sum_x + 10'sd24);
+    h1_x25   <= g_exponent(h_sum_x + 10'sd25);
   end
 
   assign h_product = h1_sum + h1_carry;
@@ -944,19 +980,8 @@ module htd_pass (
   assign h_round24 = h_product[40:24] + {16'd0, h_product[23]};
   assign h_round25 = h_product[41:25] + {16'd0, h_product[24]};
   assign h_mant    = h_big ? h_round25 : h_round24;
-  assign h_exp     = h1_x + (h_big ? 10'sd25 : 10'sd24);
 
   assign g_m = ($signed(h_mant) > 17'sd32767) ? 16'h7fff : h_mant[15:0];
-
-  // Clamp the exponent to the range that can change a clamped sum
-  always_comb begin
-    if (h_exp < -10'sd96) begin
-      g_x = -8'sd96;
-    end else if (h_exp > 10'sd5) begin
-      g_x = 8'sd5;
-    end else begin
-      g_x = 8'(h_exp);
-    end
-  end
+  assign g_x = h_big ? h1_x25 : h1_x24;
 
 endmodule
