@@ -1,0 +1,99 @@
+# Assisi-HTD implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_THREADS ?= 4
+FIFO_PLACE ?= row
+NETLIST_DIR := build/flow
+ifeq ($(FIFO_PLACE),row)
+FLOW_DIR := build/flow
+else
+FLOW_DIR := build/flow/$(FIFO_PLACE)
+endif
+export NUM_THREADS FIFO_PLACE FLOW_DIR NETLIST_DIR
+
+OPENROAD := openroad -no_init -exit
+LOGS := $(FLOW_DIR)/logs
+RTL := $(wildcard rtl/*.sv)
+SETUP := flow/setup.tcl
+
+# Run a stage with its log and its time
+define stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); $(2) 2>&1 | tee $(LOGS)/$(1).log; status=$$?; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
+endef
+
+.PHONY: synth scan floorplan pdn place groute check-floorplan density early ci-flow clean-flow
+
+synth: $(NETLIST_DIR)/1_synth.v
+scan: $(NETLIST_DIR)/1_scan.odb
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+groute: $(FLOW_DIR)/3_groute.odb
+
+$(NETLIST_DIR)/1_synth.v: $(RTL) design.json flow/synth.tcl $(SETUP)
+	$(call stage,1_synth,TMPDIR=/tmp yosys -q -l $(LOGS)/1_synth_full.log -c flow/synth.tcl)
+
+$(NETLIST_DIR)/1_scan.odb: $(NETLIST_DIR)/1_synth.v flow/scan.tcl $(SETUP)
+	$(call stage,1_scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETUP)
+	$(call stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP)
+	$(call stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl constraints/func.sdc $(SETUP)
+	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
+
+$(FLOW_DIR)/3_groute.odb: $(FLOW_DIR)/3_place.odb flow/groute.tcl $(SETUP)
+	$(call stage,3_groute,$(OPENROAD) flow/groute.tcl)
+
+# Project checks
+# Scan chains are stitched in a later stage, so the floorplan check accepts
+# open scan inputs here and says so.
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(call stage,check_floorplan,DB=$(FLOW_DIR)/3_place.odb UNSTITCHED_OK=1 \
+	  GUIDES=$(wildcard $(FLOW_DIR)/3_groute.guide) $(OPENROAD) scripts/check_floorplan.tcl)
+
+density: $(FLOW_DIR)/3_place.odb
+	$(call stage,density_map,DB=$(FLOW_DIR)/3_gplace.odb $(OPENROAD) scripts/density_map.tcl)
+
+early: $(FLOW_DIR)/3_place.odb
+	$(call stage,early,signoff run signoff/htd.toml --early $(FLOW_DIR)/3_place.odb)
+
+ci-flow: place check-floorplan density early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt $(FLOW_DIR)/logs
+
+# Model and vectors
+.PHONY: model cases ci
+
+model:
+	python3 model/check_model.py
+
+cases:
+	python3 model/cases.py
+
+# Continuous integration
+# Each step runs even when an earlier one failed, so that the log shows every
+# miss, and the closing line counts them.
+CI_STEPS := signoff-function ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/htd.toml --only lock,design,bench,mutants -j $(NUM_THREADS)

@@ -1,0 +1,196 @@
+Floorplan
+=========
+
+The block is one flat level, ``htd``, in a rectangle 1.5 times as wide as it is tall. Two rows of SRAMs run along the north and south edges, and the logic fills the band between them. Each SRAM's read port faces the band. The east column holds only the result register, because the strip revision later removes most of it. The flow scripts in ``flow/`` build everything below from the netlist and find every object by its master or name, so the same scripts serve a new synthesis.
+
+The figures here come from the run on the RTL at four lanes with the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
+
+Outline
+-------
+
+Utilization is the standard-cell area C of the scan-inserted netlist over the core area less the SRAMs. The six SRAMs take M = 1,238,101 um2, so at 44% the core is
+
+.. code-block:: text
+
+   core area   A   = M + C / 0.44
+   core width  W   = sqrt(1.5 A)      rounded up to the 0.46 um site
+   core height H   = A / W            rounded up to the 2.72 um row
+   strip edge  W_b = (M + C / 0.48) / H
+   strip       S   = W - W_b
+
+The strip revision keeps the height and moves the east edge in to W_b, where the same cells fill 48%. The core sits 10.12 um in from the die in x and 10.88 um in y, a whole number of sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - scan-inserted cells
+     - 122,125 cells, C = 854,588 um2
+   * - core
+     - 2,184.54 x 1,457.92 um
+   * - utilization
+     - 43.90%
+   * - strip
+     - 114.13 um, 5.2% of the width, edge at x = 2,080.53 um
+   * - channels
+     - 25 um
+   * - tap cells
+     - 25,666
+
+The strip comes out wider than the 3 to 4% first planned, because the cell area is about 1.8 times the planned 0.47 mm2. It is whatever 48% gives.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Read port faces
+   * - ``u_detect.u_target_ram.u_sram``
+     - 1 kbyte 32x256
+     - MX
+     - 35.42, 1045.40
+     - south
+   * - ``u_lane0.u_bank.u_sram``
+     - 1 kbyte 32x256
+     - MX
+     - 894.70, 1045.40
+     - south
+   * - ``u_lane1.u_bank.u_sram``
+     - 1 kbyte 32x256
+     - MX
+     - 1551.12, 1045.40
+     - south
+   * - ``u_fifo.u_ram.u_sram``
+     - 2 kbyte 32x512
+     - R0
+     - 35.42, 39.66
+     - north
+   * - ``u_lane2.u_bank.u_sram``
+     - 1 kbyte 32x256
+     - R0
+     - 894.70, 38.00
+     - north
+   * - ``u_lane3.u_bank.u_sram``
+     - 1 kbyte 32x256
+     - R0
+     - 1551.12, 38.00
+     - north
+
+Banks 0 and 2 share a column, as do banks 1 and 3, so each lane pair meets the band at the same x. The SRAMs are placed by these rules:
+
+- Every SRAM keeps one channel to the core edge and to its neighbours.
+- The macro rows end one channel west of the east column. The east column is the strip plus 25 um that the result register keeps in the strip revision.
+- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 176 um here) are free area beside the banks.
+- x is rounded to the site grid, and each top edge to 0.8 um above a multiple of 6.9 um, an offset at which SRAM pins routed where others overflowed. Rounding always moves away from the nearest core edge.
+
+The write port (``din0``, ``wmask0``, ``clk0``) is on the far side of each SRAM, so write data goes round the macro in its channels.
+
+Column variant
+~~~~~~~~~~~~~~
+
+``make groute FIFO_PLACE=column`` turns the FIFO RAM into the west column under the target RAM, with its read port facing east. It uses MXR90, which also puts the read select at the north end next to the band. Plain R90 would face the read port into the west edge. The banks keep their columns. The power grid cannot yet join the turned RAM's ring, so this variant is for comparison at global route only (see the run records).
+
+Channels and keep-outs
+----------------------
+
+Every SRAM has a 25 um channel on each side, covered by a soft placement blockage. Global placement puts no logic there, while repair buffers, the read capture flops and the strong drivers of the address, mask and select pins may still be legalized into them. Rows are cut only 2 um around each SRAM, so the channels have rows and taps.
+
+The width is the lower end of the planned 25 to 30 um. On a trial synthesis of the RTL in progress, 30 um channels and the east column left the placer so little area that 71 density tiles went over 60%, against 34 at 25 um. Global routing overflows at either width (see the run records), so the channels are not yet proven by routing.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - middle band
+     - y 481.2 to 1020.4, full width
+     - FIFO control, mean tracker, arrays, pass control, lanes, detect
+   * - register area
+     - x 540.2 to 869.7, north row
+     - register port, under its pins
+   * - gaps in the rows
+     - between the FIFO RAM and bank 2, and between the banks
+     - lane logic beside its banks
+   * - east column
+     - x 2055.5 to the east edge
+     - result register only
+
+The placer's regions cannot be used together with the channel blockages, since it then counts every blockage against each region and diverges. So the lanes are not fenced. Each lane's read capture and write data are tied to its own bank's pins, which keeps them near it. The east column carries a soft blockage of its own, and after global placement the script puts every flop that drives a result port, with the gate in front of it, beside its pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placed
+   * - west
+     - ``pix_*``
+     - within 60 um of the middle of the band, met3
+   * - east
+     - ``res_*``
+     - within 60 um of the middle of the band, in bit order, met3
+   * - north
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_*``
+     - over the register area, met2
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in the gap between the FIFO RAM and bank 2, met2
+
+Every north and south pin lies more than 50 um west of the strip edge, so those edges need no change in the strip revision.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - met1
+     - rails on every row, 0.48 um
+   * - met4
+     - vertical straps 1.6 um wide at 27.14 um pitch, stopped 2 um short of each SRAM
+   * - met5
+     - horizontal straps 1.6 um wide at 27.2 um pitch across the whole core, SRAMs included; these are the block's ``VDD`` and ``VSS`` pins
+   * - SRAM rings
+     - each SRAM's met4 ring sides join every met5 strap that crosses them
+
+Signals route on met1 to met4 only, and met5 carries power alone.
+
+Density
+-------
+
+``scripts/density_map.tcl`` reads the database after global placement and prints the cell area of the netlist in tiles of about 100 um, as a share of each tile's area outside the SRAMs. Channels count as area, as they do in the utilization. Tiles less than a quarter free are shown as ``##`` and not judged. It fails when any tile is above 60%.
+
+Running the flow
+----------------
+
+.. code-block:: text
+
+   make synth        Yosys, build/flow/1_synth.v
+   make floorplan    scan replacement, then build/flow/2_floorplan.odb
+   make place        power grid and placement, build/flow/3_place.odb
+   make groute       build/flow/3_groute.odb
+   make ci-flow      placement, floorplan check, density map, early sign-off
+
+``FIFO_PLACE=column`` builds the column variant under ``build/flow/column``. Every OpenROAD run uses ``NUM_THREADS`` threads, 4 by default. Logs and stage times are in ``build/flow/logs``.
+
+``scripts/check_floorplan.tcl`` holds the placed database and the flow's settings to these targets: utilization, outline, macro orientation, rows and read-port direction, channels and their blockages, keep-outs, the east column, pin edges and order, supply pins and routing layers, scan replacement, enables and the chain plan.
+
+Freezing the outline
+--------------------
+
+Once the RTL is frozen, set ``CELL_AREA_UM2`` to the measured C, as the default in ``flow/setup.tcl``. The outline, the SRAMs and the pins are then derived from that figure and no longer move with a new synthesis, and the floorplan check also fails if the netlist drifts more than 2% from it.

@@ -1,0 +1,134 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+step "Read the power grid"
+load_stage $flow_dir/2_pdn.odb
+read_sdc $sdc_func
+
+# Free the test controls while the flow repairs
+# scan_en and test_mode then get their buffer trees, and shift paths their
+# repair. Timing is reported with functional case analysis restored.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Pad tie cells, which break npc.2 beside some cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+step "Place globally"
+# Place without the pin density inflation
+# It adds about 14% to the cell area, which lifts the target density above
+# the 60% that the regions may hold.
+set placement_options [list -density $place_density -disable_pin_density_adjust]
+if {$place_timing_driven} {
+  lappend placement_options -timing_driven
+}
+if {$place_routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+write_db $flow_dir/3_gplace.odb
+
+# Place the result register at its pins
+# Each flop that drives a result port, and the gate in front of its D input,
+# goes beside the pin in the east column, which global placement left empty.
+# Bits that are tied off are skipped.
+step "Place the result register"
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core_x1 [[$block getCoreArea] xMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set flop [$driver getInst]
+  while {[regexp {__(buf|clkbuf)_} [[$flop getMaster] getName]]} {
+    set flop [[[$flop findITerm A] getNet] getFirstOutput]
+    set flop [expr {$flop eq "NULL" ? "NULL" : [$flop getInst]}]
+  }
+  if {$flop ne "NULL" && [string match *__conb* [[$flop getMaster] getName]]} continue
+  if {$flop eq "NULL" || ![string match *__sdf* [[$flop getMaster] getName]]} {
+    error "result port [$bterm getName] is not driven by a flop"
+  }
+  set pin_y [[$bterm getBBox] yMin]
+  set x [expr {$core_x1 - 20 * $units}]
+  $flop setLocation $x $pin_y
+  incr moved
+  set feeder [[[$flop findITerm D] getNet] getFirstOutput]
+  if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isBlock]} {
+    [$feeder getInst] setLocation [expr {$x - 8 * $units}] $pin_y
+    incr moved
+  }
+}
+puts "placed $moved result cells at their pins"
+
+# Build the scan enable tree
+# repair_design stalls for over 20 minutes on the 12,900 loads of scan_en, so
+# the loads are clustered here in tiles of 100 um under a buf_4 each, and those
+# buffers in tiles of 500 um under a buf_8. Repair sizes the rest.
+proc cluster_buffers {net_name cell tile} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set size [expr {int($tile * $units)}]
+  array set groups {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend groups([expr {$x / $size}],[expr {$y / $size}]) [list $pin $x $y]
+  }
+  set count 0
+  foreach key [lsort [array names groups]] {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $groups($key) {
+      lassign $load pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set loads [llength $pins]
+    set name ${net_name}_tree${tile}_$count
+    insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name -load_pins $pins \
+      -location [list [expr {$sum_x / $loads / $units}] [expr {$sum_y / $loads / $units}]]
+    incr count
+  }
+  return $count
+}
+
+step "Build the scan enable tree"
+puts "scan_en leaves: [cluster_buffers scan_en sky130_fd_sc_hd__buf_4 100] buffers"
+puts "scan_en trunk: [cluster_buffers scan_en sky130_fd_sc_hd__buf_8 500] buffers"
+
+step "Buffer the ports"
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+step "Repair slews, loads and ties"
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+estimate_parasitics -placement
+repair_design -verbose
+
+step "Legalize"
+detailed_placement
+check_placement -verbose
+
+step "Report timing at the slow corner"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set report $flow_dir/3_place_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -sort_by_slack -format end > $report
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+report_design_area
+
+step "Write the placement"
+write_db $flow_dir/3_place.odb

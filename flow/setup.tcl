@@ -1,0 +1,174 @@
+# Flow setup
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Paths
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir [file normalize [setting FLOW_DIR $root/build/flow]]
+set netlist_dir [file normalize [setting NETLIST_DIR $flow_dir]]
+file mkdir $flow_dir
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# Design
+set top htd
+set sdc_func $root/constraints/func.sdc
+set sdc_shift $root/constraints/shift.sdc
+set threads [setting NUM_THREADS 4]
+
+# Kit views
+# Use the platform's technology and cell LEFs, which are the ones sign-off reads.
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_lefs {}
+foreach sram $srams {
+  lappend sram_lefs $sram_dir/lef/$sram.lef
+}
+
+# Corners
+set corners {slow typical fast}
+set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(typical) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set corner_lib(fast) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_rc(slow) max
+set corner_rc(typical) nom
+set corner_rc(fast) min
+
+# Copy the SRAM views without their 0.04 ns pin limit
+# No cell meets that limit at the slow corner, and repair_design stops on it
+# (RSZ-0090). The SDC's own max transition holds those pins instead.
+set sram_libs {}
+file mkdir $flow_dir/sram
+foreach sram $srams {
+  set source $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+  set copy $flow_dir/sram/${sram}_TT_1p8V_25C.lib
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
+    set in [open $source]
+    set text [read $in]
+    close $in
+    regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $text "" text
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+  }
+  lappend sram_libs $copy
+}
+
+# Cells kept out of synthesis and repair
+# Enable flops are left out because their scan twins add a second mux level.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set port_buffer sky130_fd_sc_hd__buf_4
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# Synthesis
+set abc_script [setting ABC_SCRIPT delay]
+
+# Floorplan
+# Size the core from the scan-inserted cell area, or from CELL_AREA_UM2 once
+# the outline is frozen.
+set utilization 0.44
+set strip_utilization 0.48
+set aspect_ratio 1.5
+set core_margin 10.0
+set channel [setting CHANNEL_UM 25.0]
+set fifo_place [setting FIFO_PLACE row]
+set cell_area_frozen [setting CELL_AREA_UM2 ""]
+set pin_keepout_east 50.0
+set result_width 25.0
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap5_width 1.6
+set strap5_pitch 27.2
+
+# Placement
+set place_density [setting PLACE_DENSITY 0.59]
+set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
+set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 0]
+set region_density_limit 0.60
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Read the libraries of every corner
+proc read_libraries {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    read_liberty -corner $corner $::corner_lib($corner)
+    foreach lib $::sram_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Set wire parasitics of every corner from the kit's extraction rules
+# Each layer gets the rules' resistance at minimum width, and the coupling to
+# neighbours at twice the minimum spacing on both sides plus the fringe to
+# the substrate.
+proc set_rc_from_rules {} {
+  set layers {2 met1 3 met2 4 met3 5 met4 6 met5}
+  foreach corner $::corners {
+    set in [open $::rcx_dir/rules.openrcx.sky130A.$::corner_rc($corner).calibre]
+    set section ""
+    array unset rows
+    while {[gets $in line] >= 0} {
+      set line [string trim $line]
+      if {[regexp {^Metal (\d+) (RESOVER|OVER) 0$} $line -> metal kind]} {
+        set section $kind,$metal
+        set rows($section) {}
+      } elseif {[string match "END DIST" $line]} {
+        set section ""
+      } elseif {$section ne "" && [string is double -strict [lindex $line 0]]} {
+        lappend rows($section) $line
+      }
+    }
+    close $in
+    foreach {metal layer} $layers {
+      set resistance [lindex $rows(RESOVER,$metal) 0 end]
+      set table $rows(OVER,$metal)
+      set spacing [expr {2 * [lindex $table 0 0]}]
+      set best [lindex $table 0]
+      foreach row $table {
+        if {abs([lindex $row 0] - $spacing) < abs([lindex $best 0] - $spacing)} {
+          set best $row
+        }
+      }
+      set capacitance [expr {2 * [lindex $best 1] + [lindex $best 2]}]
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -corner $corner -signal -layers {met2 met3}
+    set_wire_rc -corner $corner -clock -layers {met3 met4}
+  }
+}
+
+# Load a stage's database with its libraries and parasitic estimates
+proc load_stage {db} {
+  read_libraries
+  read_db $db
+  set_dont_use $::dont_use
+  set_rc_from_rules
+  set_thread_count $::threads
+}
+
+# Print a step and the time it started
+proc step {text} {
+  puts "\n== [clock format [clock seconds] -format %H:%M:%S] $text"
+}

@@ -1,0 +1,80 @@
+# Synthesis
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+set synth_lib $corner_lib(slow)
+set synth_top [setting SYNTH_TOP $top]
+
+# Read the cells and SRAMs as black boxes
+step "Read the libraries"
+read_liberty -lib -overwrite -setattr liberty_cell $synth_lib
+foreach lib $sram_libs {
+  read_liberty -lib -overwrite -setattr liberty_cell $lib
+}
+
+# Read the RTL in the order of design.json
+step "Read the RTL"
+set files [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))} $root/design.json]
+set sources {}
+foreach file $files {
+  lappend sources $root/$file
+}
+yosys read_slang --keep-hierarchy --top $synth_top {*}$sources
+setattr -unset init
+hierarchy -check -top $synth_top
+
+# Keep each lane a module of its own
+# Flat synthesis would merge the lanes' copies of the broadcast registers into
+# one flop that drives the whole die.
+step "Keep the lanes apart"
+setattr -mod -set keep_hierarchy 1 htd_lane*
+set lanes [tee -q -s result.string select -list-mod htd_lane*]
+puts "kept apart: [join $lanes {, }]"
+if {[llength $lanes] == 0} {
+  error "no lane module found"
+}
+
+# Keep the SRAMs and clock gates whatever their outputs drive
+setattr -set keep 1 {t:sky130_sram_*} {t:sky130_fd_sc_hd__sdlclkp_*}
+
+step "Synthesize"
+synth -top $synth_top -flatten -noabc
+opt -purge
+
+# Name each flop after its register
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Map flops and logic
+# No adder map is used, and ABC runs its delay mapping (strash, dch, map),
+# since both gave faster logic at the slow corner than the stock flow.
+# ABC_SCRIPT=default keeps ABC's own script, with fewer and larger cells.
+step "Map to sky130_fd_sc_hd"
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $synth_lib {*}$dont_use_args
+opt
+if {$abc_script eq "delay"} {
+  abc -liberty $synth_lib {*}$dont_use_args -D 13333 \
+    -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c}
+} else {
+  abc -liberty $synth_lib {*}$dont_use_args -D 13333
+}
+setundef -zero
+opt_clean -purge
+
+# Flatten once mapping is done, with no merging pass after it
+step "Flatten"
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+splitnets
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+check -assert -mapped
+
+step "Write the netlist"
+write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v
+tee -o $flow_dir/1_synth_stat.txt stat -liberty $synth_lib {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
