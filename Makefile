@@ -97,3 +97,12 @@ ci:
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/htd.toml --only lock,design,bench,mutants -j $(NUM_THREADS)
+
+# Layout picture for the README, made from the placed database
+.PHONY: image
+image: $(FLOW_DIR)/3_place.odb
+	DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/layout_image.tcl
+	python3 scripts/layout_image.py $(FLOW_DIR)/layout_image.def doc/layout.png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef

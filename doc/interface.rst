@@ -151,7 +151,7 @@ Pixel input
 
 A pixel is 16 beats. Beat b carries band 2b in ``pix_tdata[15:0]`` and band 2b+1 in ``pix_tdata[31:16]``, each an unsigned 16-bit count. ``pix_tlast`` must be high on beat 15 and low on beats 0 to 14. A beat is transferred in each cycle in which ``pix_tvalid`` and ``pix_tready`` are both high.
 
-The FIFO holds 32 pixels. ``pix_tready`` is high when the core is out of reset and fewer than 32 complete pixels are waiting, so a pixel that has started always has room. The FIFO counts beats and releases a pixel to the detector only when its beat 15 carries ``pix_tlast``. It handles framing errors as follows.
+The FIFO holds 32 pixels. ``pix_tready`` comes from a register, so it looks one beat ahead. It is low during a core reset and when 32 complete pixels are waiting. With 31 waiting it also falls for one cycle after each offered beat 15 of the pixel in progress, until that beat is taken, so that a 33rd pixel can never start. A pixel that has started always has room, and at most 30 waiting pixels never hold it low. The FIFO counts beats and releases a pixel to the detector only when its beat 15 carries ``pix_tlast``. It handles framing errors as follows.
 
 .. list-table::
    :header-rows: 1

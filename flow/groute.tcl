@@ -16,9 +16,17 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Route globally
+# When the router's extra rip-up rounds overrun an edge count (GRT-0229), the
+# route is rerun without them, so that the overflow is still reported.
 step "Route globally"
-global_route -allow_congestion -verbose \
-  -congestion_report_file $flow_dir/3_groute_congestion.rpt
+if {[catch {global_route -allow_congestion -verbose \
+      -congestion_report_file $flow_dir/3_groute_congestion.rpt} message]} {
+  puts "global_route stopped: $message"
+  step "Route globally without extra rounds"
+  global_route -allow_congestion -verbose -congestion_iterations 0 \
+    -congestion_report_file $flow_dir/3_groute_congestion.rpt
+}
 
 step "Report timing at the slow corner"
 estimate_parasitics -global_routing

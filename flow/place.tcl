@@ -111,11 +111,19 @@ repair_design -verbose
 
 step "Legalize"
 detailed_placement
+
+# Repair setup at the slow corner
+# repair_design leaves weak gates on long wires, which cost the mean tracker
+# six nanoseconds at placement. Hold is left to the clock tree stage.
+step "Repair setup"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20
+detailed_placement
 check_placement -verbose
 
 step "Report timing at the slow corner"
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set report $flow_dir/3_place_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 \

@@ -119,7 +119,8 @@ foreach inst [$block getInsts] {
 }
 set core_flops [llength $domain(clk)]
 set register_flops [llength $domain(reg_clk)]
-set chain_length [expr {($core_flops + 6) / 7}]
+set chain_length [expr {$core_flops / 7}]
+set longer_chains [expr {$core_flops % 7}]
 set first_stages {}
 foreach name [concat $domain(clk) $domain(reg_clk)] {
   if {[regexp {\.stage(\$|$)} $name]} {
@@ -129,7 +130,7 @@ foreach name [concat $domain(clk) $domain(reg_clk)] {
 set plan [open $flow_dir/1_scan_plan.txt w]
 puts $plan "chain  clock     flops"
 for {set chain 0} {$chain < 7} {incr chain} {
-  set length [expr {min($chain_length, $core_flops - $chain * $chain_length)}]
+  set length [expr {$chain_length + ($chain < $longer_chains)}]
   puts $plan [format "%-6d %-9s %d" $chain core_clk $length]
 }
 puts $plan [format "%-6d %-9s %d" 7 reg_clk $register_flops]
@@ -138,7 +139,7 @@ foreach name [lsort $first_stages] {
   puts $plan "  $name"
 }
 close $plan
-puts "core_clk flops $core_flops in 7 chains of up to $chain_length, reg_clk flops $register_flops in chain 7"
+puts "core_clk flops $core_flops in 7 chains of $chain_length or [expr {$chain_length + 1}], reg_clk flops $register_flops in chain 7"
 puts "synchronizer first stages: [llength $first_stages]"
 
 # Check the scan ports

@@ -38,7 +38,13 @@ if {[llength $lanes] == 0} {
 setattr -set keep 1 {t:sky130_sram_*} {t:sky130_fd_sc_hd__sdlclkp_*}
 
 step "Synthesize"
-synth -top $synth_top -flatten -noabc
+synth -top $synth_top -flatten -noabc -run :fine
+
+# Map carry chains as Kogge-Stone prefix trees
+# The stock map leaves each carry chain a ripple, about 0.5 ns a bit at the
+# slow corner, which ABC's restructuring did not remove.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $synth_top -flatten -noabc -run fine:
 opt -purge
 
 # Name each flop after its register

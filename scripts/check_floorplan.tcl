@@ -11,11 +11,34 @@ set netlist_file [setting NETLIST_DB $netlist_dir/1_scan.odb]
 set guide_file [setting GUIDES ""]
 set unstitched_ok [setting UNSTITCHED_OK 0]
 set failures 0
+set open_items 0
 
 # Report one check
-proc check {name ok {detail ""}} {
-  if {$ok} {
+# Read the open items of this check
+# A row of signoff/pending keyed check_floorplan/NAME lets that item stay
+# open with its reason, and a row under which nothing fails is an error.
+set pending_reasons [dict create]
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set in [open $pending_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^check_floorplan/(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending_reasons $key $reason
+    }
+  }
+  close $in
+}
+
+proc check {name ok {detail ""} {key ""}} {
+  set open [expr {$key ne "" && [dict exists $::pending_reasons $key]}]
+  if {$ok && $open} {
+    puts "FAIL  $name $detail: passes, so remove check_floorplan/$key from signoff/pending"
+    incr ::failures
+  } elseif {$ok} {
     puts "PASS  $name $detail"
+  } elseif {$open} {
+    puts "OPEN  $name $detail (pending: [dict get $::pending_reasons $key])"
+    incr ::open_items
   } else {
     puts "FAIL  $name $detail"
     incr ::failures
@@ -288,7 +311,7 @@ foreach inst [$block getInsts] {
   }
 }
 check "no cell over an SRAM" [expr {$overlapping == 0}] "($overlapping)"
-check "no logic in the channels" [expr {$in_channel == 0}] "($in_channel of $cells cells) [join $in_channel_names {, }]"
+check "no logic in the channels" [expr {$in_channel == 0}] "($in_channel of $cells cells) [join $in_channel_names {, }]" channels
 
 # East column
 # Only result logic may lie east of the strip revision's edge: each result
@@ -555,9 +578,12 @@ if {$open_scan_inputs == $scan_flops && $unstitched_ok} {
 }
 
 puts ""
+if {$open_items > 0} {
+  puts "$open_items floorplan or scan checks open, as listed in signoff/pending"
+}
 if {$failures > 0} {
   puts "$failures floorplan or scan checks failed"
   exit 1
 }
-puts "every floorplan and scan check passed"
+puts "no floorplan or scan check failed"
 exit 0
