@@ -3,7 +3,7 @@ Floorplan
 
 The block is one flat level, ``htd``, in a rectangle 1.5 times as wide as it is tall. Two rows of SRAMs run along the north and south edges, and the logic fills the band between them. Each SRAM's read port faces the band. The east column holds only the result register, because the strip revision later removes most of it. The flow scripts in ``flow/`` build everything below from the netlist and find every object by its master or name, so the same scripts serve a new synthesis.
 
-The figures here come from the run on the RTL at four lanes with the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
+The figures here come from the run on the RTL at four lanes with the Kogge-Stone carry map, at the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
 
 Outline
 -------
@@ -26,19 +26,19 @@ The strip revision keeps the height and moves the east edge in to W_b, where the
    * - Size
      - Value
    * - scan-inserted cells
-     - 122,125 cells, C = 854,588 um2
+     - 130,565 cells, C = 885,255 um2
    * - core
-     - 2,184.54 x 1,457.92 um
+     - 2,208.00 x 1,474.24 um
    * - utilization
-     - 43.90%
+     - 43.89%
    * - strip
-     - 114.13 um, 5.2% of the width, edge at x = 2,080.53 um
+     - 117.17 um, 5.3% of the width, edge at x = 2,100.95 um
    * - channels
      - 25 um
    * - tap cells
-     - 25,666
+     - 26,497
 
-The strip comes out wider than the 3 to 4% first planned, because the cell area is about 1.8 times the planned 0.47 mm2. It is whatever 48% gives.
+The strip comes out wider than the 3 to 4% first planned, because the cell area is about 1.9 times the planned 0.47 mm2. It is whatever 48% gives.
 
 SRAMs
 -----
@@ -54,17 +54,17 @@ SRAMs
    * - ``u_detect.u_target_ram.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 35.42, 1045.40
+     - 35.42, 1059.20
      - south
    * - ``u_lane0.u_bank.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 894.70, 1045.40
+     - 904.82, 1059.20
      - south
    * - ``u_lane1.u_bank.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 1551.12, 1045.40
+     - 1571.36, 1059.20
      - south
    * - ``u_fifo.u_ram.u_sram``
      - 2 kbyte 32x512
@@ -74,19 +74,19 @@ SRAMs
    * - ``u_lane2.u_bank.u_sram``
      - 1 kbyte 32x256
      - R0
-     - 894.70, 38.00
+     - 904.82, 38.00
      - north
    * - ``u_lane3.u_bank.u_sram``
      - 1 kbyte 32x256
      - R0
-     - 1551.12, 38.00
+     - 1571.36, 38.00
      - north
 
 Banks 0 and 2 share a column, as do banks 1 and 3, so each lane pair meets the band at the same x. The SRAMs are placed by these rules:
 
 - Every SRAM keeps one channel to the core edge and to its neighbours.
 - The macro rows end one channel west of the east column. The east column is the strip plus 25 um that the result register keeps in the strip revision.
-- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 176 um here) are free area beside the banks.
+- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 186 um here) are free area beside the banks.
 - x is rounded to the site grid, and each top edge to 0.8 um above a multiple of 6.9 um, an offset at which SRAM pins routed where others overflowed. Rounding always moves away from the nearest core edge.
 
 The write port (``din0``, ``wmask0``, ``clk0``) is on the far side of each SRAM, so write data goes round the macro in its channels.
@@ -94,7 +94,7 @@ The write port (``din0``, ``wmask0``, ``clk0``) is on the far side of each SRAM,
 Column variant
 ~~~~~~~~~~~~~~
 
-``make groute FIFO_PLACE=column`` turns the FIFO RAM into the west column under the target RAM, with its read port facing east. It uses MXR90, which also puts the read select at the north end next to the band. Plain R90 would face the read port into the west edge. The banks keep their columns. The power grid cannot yet join the turned RAM's ring, so this variant is for comparison at global route only (see the run records).
+``make groute FIFO_PLACE=column`` turns the FIFO RAM into the west column under the target RAM, with its read port facing east. It uses MXR90, which also puts the read select at the north end next to the band. Plain R90 would face the read port into the west edge. The banks keep their columns. The turned RAM's ring has its met4 sides parallel to the met5 straps, so in this variant the power grid script stretches the met5 pitch (27.56 um here) until one VDD strap lies on the ring's south vccd1 side and one VSS strap on its north vssd1 side.
 
 Channels and keep-outs
 ----------------------
@@ -113,16 +113,16 @@ Regions
      - Extent (um)
      - Contents
    * - middle band
-     - y 481.2 to 1020.4, full width
+     - y 481.2 to 1034.2, full width
      - FIFO control, mean tracker, arrays, pass control, lanes, detect
    * - register area
-     - x 540.2 to 869.7, north row
+     - x 540.2 to 879.8, north row
      - register port, under its pins
    * - gaps in the rows
      - between the FIFO RAM and bank 2, and between the banks
      - lane logic beside its banks
    * - east column
-     - x 2055.5 to the east edge
+     - x 2075.9 to the east edge
      - result register only
 
 The placer's regions cannot be used together with the channel blockages, since it then counts every blockage against each region and diverges. So the lanes are not fenced. Each lane's read capture and write data are tied to its own bank's pins, which keeps them near it. The east column carries a soft blockage of its own, and after global placement the script puts every flop that drives a result port, with the gate in front of it, beside its pin.
@@ -164,7 +164,7 @@ Power grid
    * - met4
      - vertical straps 1.6 um wide at 27.14 um pitch, stopped 2 um short of each SRAM
    * - met5
-     - horizontal straps 1.6 um wide at 27.2 um pitch across the whole core, SRAMs included; these are the block's ``VDD`` and ``VSS`` pins
+     - horizontal straps 1.6 um wide at 27.2 um pitch (27.56 um in the column variant) across the whole core, SRAMs included; these are the block's ``VDD`` and ``VSS`` pins
    * - SRAM rings
      - each SRAM's met4 ring sides join every met5 strap that crosses them
 

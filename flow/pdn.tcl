@@ -13,13 +13,42 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Fit the met5 straps to a turned FIFO RAM
+# Turned, the RAM's ring has its met4 sides along its south and north edges,
+# parallel to the straps. The pitch is stretched so that one VDD strap lies on
+# the south vccd1 side and one VSS strap on the north vssd1 side. The ring
+# sides lie 4.76 to 6.50 um (vccd1) and 1.36 to 3.10 um (vssd1) in from the edge.
+# The pitch is rounded to 0.01 um for the manufacturing grid, which moves the
+# far strap by at most a few hundredths of a micron on its 1.74 um side.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set strap5_offset [expr {$strap5_pitch / 2}]
+set turned 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] in {R0 MX MY R180}} continue
+  incr turned
+  set box [$inst getBBox]
+  set bottom [expr {double([$box yMin]) / $units}]
+  set span [expr {double([$box yMax] - [$box yMin]) / $units - 2.23 - 5.63}]
+  set pairs [expr {round($span / $strap5_pitch - 0.5)}]
+  set strap5_pitch [expr {round(100 * $span / ($pairs + 0.5)) / 100.0}]
+  set core_y0 [expr {double([[$block getCoreArea] yMin]) / $units}]
+  set first [expr {$bottom + 5.63 - $strap5_pitch / 2 - $core_y0}]
+  set strap5_offset [expr {round(200 * ($first - floor($first / $strap5_pitch) * $strap5_pitch)) / 200.0}]
+  puts [format "met5 pitch %.4f um, offset %.4f um, to meet the ring of %s" $strap5_pitch $strap5_offset [$inst getName]]
+}
+if {$turned > 1} {
+  error "the met5 straps can be fitted to one turned SRAM only"
+}
+
 # Core grid
 # The met5 straps cross the whole core, SRAMs included, and are the block's
-# supply pins. The met4 straps stop at the SRAMs, whose own met4 rings take over.
+# supply pins. The first strap is VSS, centred at the offset. The met4 straps
+# stop at the SRAMs, whose own met4 rings take over.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 2}]
-add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch -offset [expr {$strap5_pitch / 2}]
+add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch -offset $strap5_offset
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
@@ -32,21 +61,8 @@ step "Build the grid"
 pdngen
 
 # Check every supply net
-# pdngen cannot yet join a turned SRAM's ring, whose met4 sides then run
-# parallel to the met5 straps, so the column variant reports it and goes on
-# to global routing for comparison only.
-set turned 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getOrient] ni {R0 MX MY R180}} {
-    incr turned
-  }
-}
 foreach net {VDD VSS} {
-  if {$turned == 0} {
-    check_power_grid -net $net
-  } elseif {[catch {check_power_grid -net $net} message]} {
-    puts "WARNING: $net is open at $turned turned SRAM: $message"
-  }
+  check_power_grid -net $net
 }
 
 step "Write the power grid"

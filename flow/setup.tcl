@@ -101,7 +101,6 @@ set strap5_pitch 27.2
 set place_density [setting PLACE_DENSITY 0.59]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
 set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 0]
-set region_density_limit 0.60
 
 # Routing
 set signal_layers met1-met4

@@ -4,3 +4,10 @@ trial default script,placement,before 3722a51 (RTL in progress),-28.71,-16132,no
 trial FIFO column,placement,before 3722a51 (RTL in progress),-1.352,-79.0,not run,39090,not run,770222,groute-fifo-variants.rst
 ci 3722a51,placement,3722a51,-6.364,-253.0,not run,not run,not run,852067,place-mean-carry.rst
 Kogge-Stone carry map and setup repair,placement,the commit "Map carry chains as Kogge-Stone prefix trees",-0.209,-0.745,not run,not run,not run,885255,place-mean-carry.rst
+trial scan enable tree,placement,before 3722a51 (RTL in progress),-2.157,-74.351,0.053 ideal clocks,not run,not run,977266,place-scan-enable-tree.rst
+trial 30 um channels,global route,before 3722a51 (RTL in progress),-27.535,-3160.675,0.057 ideal clocks,84063,not run,977266,floorplan-channel-width.rst
+trial 25 um channels,placement,before 3722a51 (RTL in progress),-1.722,-57.162,0.051 ideal clocks,not run,not run,977266,floorplan-channel-width.rst
+trial routability-driven placement,global route,before 3722a51 (RTL in progress),-8.960,-949.962,0.050 ideal clocks,46333,not run,854588,place-routability.rst
+row variant,global route,843f50e,-1.878,-173.747,0.059 ideal clocks,77089,not run,885255,groute-fifo-variants.rst
+FIFO column variant,placement,843f50e,0.000,0.000,0.051 ideal clocks,not run,not run,885255,groute-fifo-variants.rst
+FIFO column variant,global route,843f50e,-19.361,-889.498,0.054 ideal clocks,85969,not run,885255,groute-fifo-variants.rst

@@ -20,10 +20,10 @@ This is the trial netlist: the full design at four lanes, its specification, ref
 | Strip for 48% | about 3% of the width | 117.17 um, 5.3% of the width | `make floorplan` |
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | -0.209 ns, TNS -0.745 ns | `make place` |
 | Density at global placement | no tile above 60% | 63.0%, 15 of 252 tiles over | `make density` |
-| Global-route overflow | none | 30,262 on the trial netlist | `make groute`, earlier netlist |
+| Global-route overflow | none | 77,089, routed WNS -1.878 ns | `make groute` on the placement above |
 | Setup and hold in every mode and corner, power, IR drop, DRC, LVS, antennas | sign-off | not run | |
 
-The bench and mutant figures come from `make ci` at commit 3722a51, whose RTL and vectors are unchanged since. The cell, floorplan, placement and density figures come from the flow at the commit "Map carry chains as Kogge-Stone prefix trees", which added that carry map and a setup repair step after legalization (`runs/place-mean-carry.rst`). The global-route figure comes from the trial placement of an earlier netlist (`runs/groute-fifo-variants.rst`). The cell count is well above the requirements' estimate of 36,000 because the revised number formats need exact wide accumulators in every lane and a scalar float engine in pass control and detect. At four lanes the design is already above the estimate, so five lanes were not built. The strip is wider than the planned 3% for the same reason.
+The bench and mutant figures come from `make ci` at commit 3722a51, whose RTL and vectors are unchanged since. The cell, floorplan, placement and density figures come from the flow at the commit "Map carry chains as Kogge-Stone prefix trees", which added that carry map and a setup repair step after legalization (`runs/place-mean-carry.rst`). The global-route figure comes from the same placement (`runs/groute-fifo-variants.rst`). The cell count is well above the requirements' estimate of 36,000 because the revised number formats need exact wide accumulators in every lane and a scalar float engine in pass control and detect. At four lanes the design is already above the estimate, so five lanes were not built. The strip is wider than the planned 3% for the same reason.
 
 ## Closed and open
 
@@ -32,13 +32,13 @@ Closed: the specification (`doc/interface.rst`, `doc/spec.rst`), the review tabl
 Open, each listed in `signoff/pending` where sign-off sees it:
 
 - Routing, the clock trees, scan stitching, the GDS and the full sign-off run (`signoff run signoff/htd.toml`) are not done. RTL freeze is not declared.
-- Global routing overflows on every layer (trial placement), so the channels and the band's density are not yet sized by routing (`groute_overflow`).
+- Global routing overflows on every layer (77,089 in the row arrangement, 85,969 with the FIFO RAM turned into the west column), so the channels and the band's density are not yet sized by routing (`groute_overflow`). At 44% the channels and the east column leave the cells about 60% of the remaining free area, so the density target needs a floorplan decision (`runs/groute-fifo-variants.rst`, `runs/floorplan-channel-width.rst`).
 - Density after global placement reaches 63.0% at the west end of the band (`density_map`), and 43 logic cells are legalized into the channel north of the FIFO RAM (`check_floorplan/channels`).
 - Placed timing misses by 0.209 ns in detect's correlation product and accumulator and in the mean tracker, inside the goal of -0.67 ns but not yet met.
 - `model/check_model.py` fails one of its 20 checks: after a 3,000-count step in every band, Q can go indefinite without ``FAULT`` (`model_startup_step`). The interface document states this as a limit of the 16-bit rounding that the requirements ask for.
 - The mutant in detect's nu exponent hold survives and is not proven equivalent (`mutant_survivor_109`, `runs/bench-mutants.rst`). Three other survivors are equivalent, with reasons in that record.
 - Verilator is two-state, so the bench cannot see unknown outputs. The four-state Icarus run, gate-level simulation, coverage, crossings and the scan shift simulation are not run yet.
-- The FIFO RAM turned into the west column leaves its supply ring open in the power grid (`runs/pdn-turned-fifo.rst`), so only the row arrangement is usable.
+- The FIFO RAM turned into the west column is joined to the grid on one side per supply only, and its drop is not computed (`runs/pdn-turned-fifo.rst`). The row arrangement is kept.
 - The model's own checks run outside CI (`make model`, about 4 minutes).
 
 ## Using it
