@@ -96,7 +96,7 @@ ci:
 
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/htd.toml --only lock,design,bench,mutants -j $(NUM_THREADS)
+	signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 
 # Layout picture for the README, made from the placed database
 .PHONY: image

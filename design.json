@@ -66,7 +66,8 @@
       "+run=framing",
       "+run=resets",
       "+run=limits",
-      "+run=anomalies"
+      "+run=anomalies",
+      "+run=extremes"
     ]
   },
   "spec": "doc/spec.rst",

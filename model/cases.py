@@ -832,6 +832,122 @@ def anomalies():
     return case
 
 
+def dither_signs(count):
+    """Dither of every band for the first count pixels after a start, at amplitude 0."""
+    lfsr = 1
+    signs = []
+    for _ in range(count):
+        pixel = []
+        for _ in range(BANDS // 2):
+            lfsr = (lfsr >> 1) ^ (0x80200003 if lfsr & 1 else 0)
+            pixel += [1 if lfsr & 1 else -1, 1 if (lfsr >> 1) & 1 else -1]
+        signs.append(pixel)
+    return signs
+
+
+EXTREME_DEAD = 7
+EXTREME_PIXELS = 800
+EXTREME_ZERO = 2
+EXTREME_PICK = 5
+RECIP_LOW = 0xFFFFF1
+
+
+def extremes_pass(targets, watch=None):
+    case = Case("extremes")
+    rng = np.random.default_rng(1212)
+    case.begin(6, 0x0300, full_thresholds(0x0100), targets)
+    if watch is not None:
+        case.block.detector.observers.append(watch)
+    level = 30000 + 2000 * smooth_spectrum(rng)
+    level[EXTREME_DEAD] = 30000
+
+    # Cancel the dither of the dead band, so that only the decaying prior holds its variance
+    signs = dither_signs(EXTREME_PIXELS)
+    pixels = []
+    for n in range(EXTREME_PIXELS):
+        values = level + 16 * rng.normal(size=BANDS)
+        values[EXTREME_DEAD] = 30000 - signs[n][EXTREME_DEAD]
+        pixels.append(as_pixel(values))
+    case.stream(pixels)
+
+    # Glint in the dead band, then live pixels
+    glint = as_pixel(level + 16 * rng.normal(size=BANDS))
+    glint[EXTREME_DEAD] = 62000
+    case.stream([glint] + [as_pixel(level + 16 * rng.normal(size=BANDS)) for _ in range(8)])
+    case.quiet()
+    case.read(RESULTS)
+
+    # Run on at k = 10 and k = 11
+    for k in (10, 11):
+        case.write(K_REG, k)
+        case.read(K_REG)
+        case.stream([as_pixel(level + 16 * rng.normal(size=BANDS)) for _ in range(24)])
+        case.quiet()
+    case.read(RESULTS)
+    case.end()
+    return case
+
+
+def extremes():
+    rng = np.random.default_rng(1313)
+    targets = make_targets(rng)
+    targets[EXTREME_ZERO] = [0] * BANDS
+
+    # Record the diagonal at each reseed of the one-hot target, with the sign of the next u
+    seen = []
+
+    def watch(d):
+        if d.trace["reseeded"] == EXTREME_PICK and d.held is not None:
+            seen.append((d.updates, [d.Q[b][b] for b in range(BANDS)], [d.held.u[b][0] for b in range(BANDS)]))
+
+    trial = [list(t) for t in targets]
+    trial[EXTREME_PICK] = [1] + [0] * (BANDS - 1)
+    extremes_pass(trial, watch)
+
+    # Pick a band and value whose reseeded denominator has a mantissa of 0xFFFFF1 or more
+    choice = None
+    for updates, diagonal, u in seen[40:]:
+        for b in range(BANDS):
+            if diagonal[b] <= 0 or u[b] == 0:
+                continue
+            for top in range(24, 64):
+                low = RECIP_LOW << (top - 24)
+                value = int(np.ceil(np.sqrt(low / diagonal[b])))
+                while value * value * diagonal[b] < low:
+                    value += 1
+                if value < 32768 and value * value * diagonal[b] < (1 << top):
+                    choice = (updates, b, value if u[b] > 0 else -value)
+                    break
+            if choice:
+                break
+        if choice:
+            break
+    if choice is None:
+        raise ModelError("extremes: no one-hot target reaches the top of the reciprocal table")
+    updates, band, value = choice
+    targets[EXTREME_PICK] = [0] * BANDS
+    targets[EXTREME_PICK][band] = value
+
+    # Build the run and confirm each corner that it is meant to reach
+    reached = dict(step7=0, gap=0, recip=0)
+
+    def confirm(d):
+        t = d.trace
+        if t["sh"] == 7:
+            reached["step7"] += 1
+        if d.held is not None and d.held.ef[0] and d.held.ef[1] - d.tau[1] > 31:
+            reached["gap"] += 1
+        if t["reseeded"] == EXTREME_PICK and d.updates == updates and d.D[EXTREME_PICK][0] >= RECIP_LOW:
+            reached["recip"] += 1
+
+    case = extremes_pass(targets, confirm)
+    case.notes.append("one-hot target %d: %d in band %d, reseeded after update %d; %d passes step by 7, %d pixels have e above 2^31 tau"
+                      % (EXTREME_PICK, value, band, updates, reached["step7"], reached["gap"]))
+    if not all(reached.values()):
+        raise ModelError("extremes: a corner is not reached (%s)" % reached)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "symmetry_k6": symmetry_k6,
@@ -844,6 +960,7 @@ RUNS = {
     "resets": resets,
     "limits": limits,
     "anomalies": anomalies,
+    "extremes": extremes,
 }
 
 
