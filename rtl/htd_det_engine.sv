@@ -185,8 +185,14 @@ module htd_det_engine (
       .gclk    (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      value <= den_new;
+    // Clear at reset, because the engine branches on the denominator of
+    // every target, valid or not, and an unwritten one would steer it.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 34'd0;
+      end else begin
+        value <= den_new;
+      end
     end
 
     assign denominator[t] = value;
