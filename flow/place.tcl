@@ -19,7 +19,7 @@ step "Place globally"
 # Place without the pin density inflation
 # It adds about 14% to the cell area, which lifts the target density above
 # the 60% that the regions may hold.
-set placement_options [list -density $place_density -disable_pin_density_adjust]
+set placement_options [list -density $place_density -overflow $place_overflow -disable_pin_density_adjust]
 if {$place_timing_driven} {
   lappend placement_options -timing_driven
 }
@@ -28,6 +28,12 @@ if {$place_routability_driven} {
 }
 global_placement {*}$placement_options
 write_db $flow_dir/3_gplace.odb
+
+# Stitch the scan chains in placement order
+# Chains are stitched before repair, which then buffers the long scan wires.
+step "Stitch the scan chains"
+source [file join [file dirname [info script]] stitch.tcl]
+stitch_scan_chains $netlist_dir/1_scan_plan.txt $flow_dir/3_scan_chains.txt
 
 # Place the result register at its pins
 # Each flop that drives a result port, and the gate in front of its D input,
@@ -89,7 +95,7 @@ proc cluster_buffers {net_name cell tile} {
     }
     set loads [llength $pins]
     set name ${net_name}_tree${tile}_$count
-    insert_buffer -buffer_cell $cell -buffer_name $name -net_name $name -load_pins $pins \
+    insert_buffer -buffer_cell $cell -buffer_name ${name}_buffer -net_name ${name}_net -load_pins $pins \
       -location [list [expr {$sum_x / $loads / $units}] [expr {$sum_y / $loads / $units}]]
     incr count
   }
@@ -140,3 +146,4 @@ report_design_area
 
 step "Write the placement"
 write_db $flow_dir/3_place.odb
+write_verilog $flow_dir/3_place.v
