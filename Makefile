@@ -16,7 +16,7 @@ export NUM_THREADS FIFO_PLACE FLOW_DIR NETLIST_DIR
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 RTL := $(wildcard rtl/*.sv)
-SETUP := flow/setup.tcl
+SETUP := flow/setup.tcl flow/sram_lef.tcl
 
 # Run a stage with its log and its time
 define stage
@@ -25,7 +25,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute check-floorplan density early ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts check-floorplan clock-skew four-state utilization density early ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -46,17 +46,29 @@ $(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETU
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP)
 	$(call stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl constraints/func.sdc $(SETUP)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(SETUP)
 	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/3_groute.odb: $(FLOW_DIR)/3_place.odb flow/groute.tcl $(SETUP)
 	$(call stage,3_groute,$(OPENROAD) flow/groute.tcl)
 
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
+	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
 # Project checks
-# Scan chains are stitched in a later stage, so the floorplan check accepts
-# open scan inputs here and says so.
+clock-skew: $(FLOW_DIR)/4_cts.odb
+	$(call stage,clock_skew,DB=$(FLOW_DIR)/4_cts.odb $(OPENROAD) scripts/clock_skew.tcl)
+
+four-state: $(NETLIST_DIR)/1_synth.v tb/htd_four_state_tb.sv scripts/four_state.sh
+	$(call stage,four_state,NETLIST=$(NETLIST_DIR)/1_synth.v OUT=$(FLOW_DIR)/four_state scripts/four_state.sh)
+
+utilization: $(FLOW_DIR)/2_floorplan.odb scripts/utilization.tcl
+	$(call stage,utilization,$(OPENROAD) scripts/utilization.tcl)
+
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	$(call stage,check_floorplan,DB=$(FLOW_DIR)/3_place.odb UNSTITCHED_OK=1 \
+	$(call stage,check_floorplan,DB=$(FLOW_DIR)/3_place.odb \
 	  GUIDES=$(wildcard $(FLOW_DIR)/3_groute.guide) $(OPENROAD) scripts/check_floorplan.tcl)
 
 density: $(FLOW_DIR)/3_place.odb
@@ -66,6 +78,15 @@ early: $(FLOW_DIR)/3_place.odb
 	$(call stage,early,signoff run signoff/htd.toml --early $(FLOW_DIR)/3_place.odb)
 
 ci-flow: place check-floorplan density early
+
+# Scan shift simulation
+# SCAN_NETLIST picks the netlist, so that the same run can check the final one.
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+
+.PHONY: scan-sim
+scan-sim: $(FLOW_DIR)/3_place.odb
+	$(call stage,scan_shift_sim,python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) \
+	  --chains $(FLOW_DIR)/3_scan_chains.txt --work $(FLOW_DIR)/scan_sim)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt $(FLOW_DIR)/logs

@@ -28,10 +28,8 @@ set threads [setting NUM_THREADS 4]
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-set sram_lefs {}
-foreach sram $srams {
-  lappend sram_lefs $sram_dir/lef/$sram.lef
-}
+source [file join [file dirname [info script]] sram_lef.tcl]
+set sram_lefs [sram_lef_copies $sram_dir/lef $flow_dir/sram $srams]
 
 # Corners
 set corners {slow typical fast}
@@ -99,6 +97,7 @@ set strap5_pitch 27.2
 
 # Placement
 set place_density [setting PLACE_DENSITY 0.59]
+set place_overflow [setting PLACE_OVERFLOW 0.1]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
 set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 0]
 
