@@ -41,9 +41,14 @@ module htd_det_corr (
   logic [8:0][31:0]  product_rows;
   logic [31:0]       product_sum;
   logic [31:0]       product_carry;
-  logic signed [31:0] product;
+  logic [31:0]       partial_sum;
+  logic [31:0]       partial_carry;
   logic [5:0]        product_x;
-  logic signed [76:0] term;
+  logic signed [31:0] product;
+  logic              aligned_valid;
+  logic              aligned_first;
+  logic              aligned_last;
+  logic signed [76:0] aligned;
   logic signed [76:0] sum;
   logic              sum_done;
   logic              reseed_wait;
@@ -51,6 +56,11 @@ module htd_det_corr (
   logic [73:0]       reseed_hold;
   logic              load_reseed;
   logic [75:0]       magnitude;
+  logic              held_valid;
+  logic [75:0]       held_magnitude;
+  logic              held_negative;
+  logic              held_reseed;
+  logic [2:0]        held_q;
   logic [103:0]      extended;
   logic [3:0]        group;
   logic [31:0]       window;
@@ -88,12 +98,14 @@ module htd_det_corr (
       issue_valid   <= 1'b0;
       fetch_valid   <= 1'b0;
       product_valid <= 1'b0;
+      aligned_valid <= 1'b0;
       sum_done      <= 1'b0;
     end else begin
       issue_valid   <= reading;
       fetch_valid   <= issue_valid;
       product_valid <= fetch_valid;
-      sum_done      <= product_valid && product_last;
+      aligned_valid <= product_valid;
+      sum_done      <= aligned_valid && aligned_last;
     end
   end
 
@@ -133,8 +145,10 @@ module htd_det_corr (
     .carry (product_carry)
   );
 
+  // Keep the product in carry-save form across the register
   always_ff @(posedge clk) begin
-    product       <= product_sum + product_carry;
+    partial_sum   <= product_sum;
+    partial_carry <= product_carry;
     product_x     <= fetch_x;
     product_first <= fetch_first;
     product_last  <= fetch_last;
@@ -143,12 +157,19 @@ module htd_det_corr (
   // Bits 31:16 of a target word are kept for the register port alone
   assign unused_high = p1_rdata[31:16];
 
-  // Align by the exponent of u and accumulate exactly
-  assign term = 77'(product) <<< product_x;
+  // Align by the exponent of u
+  assign product = partial_sum + partial_carry;
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum <= (product_first ? 77'sd0 : sum) + term;
+    aligned       <= 77'(product) <<< product_x;
+    aligned_first <= product_first;
+    aligned_last  <= product_last;
+  end
+
+  // Accumulate exactly
+  always_ff @(posedge clk) begin
+    if (aligned_valid) begin
+      sum <= (aligned_first ? 77'sd0 : sum) + aligned;
     end
   end
 
@@ -181,8 +202,26 @@ module htd_det_corr (
     end
   end
 
+  // Register the magnitude ahead of the byte search
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= sum_done || load_reseed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_done || load_reseed) begin
+      held_magnitude <= magnitude;
+      held_negative  <= sum[76];
+      held_reseed    <= !sum_done;
+      held_q         <= reseed_hold_q;
+    end
+  end
+
   // Select the 32 bits from the leading nonzero byte down
-  assign extended = {4'd0, magnitude, 24'd0};
+  assign extended = {4'd0, held_magnitude, 24'd0};
 
   always_comb begin
     group = 4'd0;
@@ -197,18 +236,18 @@ module htd_det_corr (
     if (!rst_n) begin
       window_valid <= 1'b0;
     end else begin
-      window_valid <= sum_done || load_reseed;
+      window_valid <= held_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_done || load_reseed) begin
+    if (held_valid) begin
       window          <= extended[8 * group +: 32];
       window_group    <= group;
-      window_zero     <= magnitude == 76'd0;
-      window_negative <= sum[76];
-      window_reseed   <= !sum_done;
-      window_q        <= reseed_hold_q;
+      window_zero     <= held_magnitude == 76'd0;
+      window_negative <= held_negative;
+      window_reseed   <= held_reseed;
+      window_q        <= held_q;
     end
   end
 
