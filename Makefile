@@ -25,7 +25,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute cts check-floorplan clock-skew four-state utilization density early ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts route final views check-floorplan clock-skew four-state utilization density early ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -56,6 +56,26 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(SETUP)
+	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded every model gets the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/htd_$(corner).lib)
+
+views: $(VIEWS)
+
+$(FLOW_DIR)/views/htd_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(call stage,views_$*,CORNER=$* $(OPENROAD) flow/views.tcl)
 
 # Project checks
 clock-skew: $(FLOW_DIR)/4_cts.odb
@@ -127,3 +147,28 @@ image: $(FLOW_DIR)/3_place.odb
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Sign-off
+# Every step runs even when an earlier one failed, and the closing line
+# counts them. The own checks run on the final layout where they can.
+SIGNOFF_STEPS := signoff-run scan-sim-final four-state utilization clock-skew-final density check-floorplan
+
+.PHONY: signoff signoff-run scan-sim-final clock-skew-final
+signoff: $(FLOW_DIR)/6_final.odb views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FLOW_DIR)/6_final.odb
+	signoff run signoff/htd.toml -j $(NUM_THREADS)
+
+scan-sim-final: $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+
+clock-skew-final: $(FLOW_DIR)/6_final.odb
+	$(call stage,clock_skew_final,DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl)

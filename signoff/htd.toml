@@ -26,3 +26,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "request level from the register port, two flops in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+gated_by = ["u_core_reset.released"]
+reason = "acknowledge level back to the register port, two flops cleared with the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_we", "u_regs.host_addr", "u_regs.host_wdata"]
+reason = "held while the request is up and taken by command flops whose clock gate opens on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "held from the access until the acknowledge falls and loaded into reg_rdata on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.released"]
+modes = ["func"]
+reason = "core reset clears the acknowledge synchronizer, whose input is low when the reset releases"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[30]", "res_tdata[31]"]
+reason = "bits 31 to 30 of the result beat are zero"
