@@ -97,7 +97,7 @@ density: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	$(call stage,early,signoff run signoff/htd.toml --early $(FLOW_DIR)/3_place.odb)
 
-ci-flow: place check-floorplan density early
+ci-flow: place check-floorplan density early utilization four-state scan-sim
 
 # Scan shift simulation
 # SCAN_NETLIST picks the netlist, so that the same run can check the final one.

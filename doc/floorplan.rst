@@ -3,7 +3,7 @@ Floorplan
 
 The block is one flat level, ``htd``, in a rectangle 1.5 times as wide as it is tall. Two rows of SRAMs run along the north and south edges, and the logic fills the band between them. Each SRAM's read port faces the band. The east column holds only the result register, because the strip revision later removes most of it. The flow scripts in ``flow/`` build everything below from the netlist and find every object by its master or name, so the same scripts serve a new synthesis.
 
-The figures here come from the run on the RTL at four lanes with the Kogge-Stone carry map, at the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
+The figures here come from the flow on the frozen RTL (commit "Pipeline detect's correlation between the product, the alignment and the sum"), at the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
 
 Outline
 -------
@@ -26,17 +26,17 @@ The strip revision keeps the height and moves the east edge in to W_b, where the
    * - Size
      - Value
    * - scan-inserted cells
-     - 130,565 cells, C = 885,255 um2
+     - 130,520 cells, C = 892,079 um2
    * - core
-     - 2,208.00 x 1,474.24 um
+     - 2,213.52 x 1,476.96 um (die 2,233.76 x 1,498.72 um)
    * - utilization
-     - 43.89%
+     - 43.92%
    * - strip
-     - 117.17 um, 5.3% of the width, edge at x = 2,100.95 um
+     - 116.92 um, 5.3% of the width, edge at x = 2,106.72 um
    * - channels
      - 25 um
    * - tap cells
-     - 26,497
+     - 26,772
 
 The strip comes out wider than the 3 to 4% first planned, because the cell area is about 1.9 times the planned 0.47 mm2. It is whatever 48% gives.
 
@@ -59,12 +59,12 @@ SRAMs
    * - ``u_lane0.u_bank.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 904.82, 1059.20
+     - 908.04, 1059.20
      - south
    * - ``u_lane1.u_bank.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 1571.36, 1059.20
+     - 1577.34, 1059.20
      - south
    * - ``u_fifo.u_ram.u_sram``
      - 2 kbyte 32x512
@@ -74,19 +74,19 @@ SRAMs
    * - ``u_lane2.u_bank.u_sram``
      - 1 kbyte 32x256
      - R0
-     - 904.82, 38.00
+     - 908.04, 38.00
      - north
    * - ``u_lane3.u_bank.u_sram``
      - 1 kbyte 32x256
      - R0
-     - 1571.36, 38.00
+     - 1577.34, 38.00
      - north
 
 Banks 0 and 2 share a column, as do banks 1 and 3, so each lane pair meets the band at the same x. The SRAMs are placed by these rules:
 
 - Every SRAM keeps one channel to the core edge and to its neighbours.
 - The macro rows end one channel west of the east column. The east column is the strip plus 25 um that the result register keeps in the strip revision.
-- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 186 um here) are free area beside the banks.
+- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 189 um here) are free area beside the banks, and they keep the same width in the strip revision, whose core the FIFO row fits with 164 um to spare in each gap.
 - x is rounded to the site grid, and each top edge to 0.8 um above a multiple of 6.9 um, an offset at which SRAM pins routed where others overflowed. Rounding always moves away from the nearest core edge.
 
 The write port (``din0``, ``wmask0``, ``clk0``) is on the far side of each SRAM, so write data goes round the macro in its channels.
@@ -116,13 +116,13 @@ Regions
      - y 481.2 to 1034.2, full width
      - FIFO control, mean tracker, arrays, pass control, lanes, detect
    * - register area
-     - x 540.2 to 879.8, north row
+     - x 540.2 to 883.0, north row
      - register port, under its pins
    * - gaps in the rows
      - between the FIFO RAM and bank 2, and between the banks
      - lane logic beside its banks
    * - east column
-     - x 2075.9 to the east edge
+     - x 2081.7 to the east edge
      - result register only
 
 The placer's regions cannot be used together with the channel blockages, since it then counts every blockage against each region and diverges. So the lanes are not fenced. Each lane's read capture and write data are tied to its own bank's pins, which keeps them near it. The east column carries a soft blockage of its own, and after global placement the script puts every flop that drives a result port, with the gate in front of it, beside its pin.

@@ -29,9 +29,10 @@ foreach {layer adjustment} $layer_adjustment {
 
 # Route globally
 # When the extra rip-up rounds overrun an edge count (GRT-0229), the route
-# is rerun without them, as in the global route stage.
+# is rerun without them, as in the global route stage. Ten rounds, not the
+# default fifty, bound the run time while the placement still overflows.
 step "Route globally"
-set congestion_iterations [setting GRT_CONGESTION_ITERATIONS 50]
+set congestion_iterations [setting GRT_CONGESTION_ITERATIONS 10]
 if {[catch {global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
       -congestion_report_file $flow_dir/5_route_congestion.rpt} message]} {
   puts "global_route stopped: $message"
@@ -44,7 +45,7 @@ if {[catch {global_route -allow_congestion -verbose -congestion_iterations $cong
 # The SRAM inputs count here only through the gate areas of their LEF copies.
 step "Repair antennas"
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_iterations [setting ANTENNA_ITERATIONS 5]
+set antenna_iterations [setting ANTENNA_ITERATIONS 2]
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 30 -allow_congestion
 set diodes 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -83,11 +84,12 @@ report_worst_slack -min -digits 3
 
 # Route in detail
 # The router takes met1 to met4 from set_routing_layers, since this
-# OpenROAD refuses its own layer options (DRT-0509). DROUTE_END_ITER bounds
-# its passes for a quick, unclean trial.
+# OpenROAD refuses its own layer options (DRT-0509). It stops after three
+# passes while global routing overflows, which bounds the run time of a pass
+# that can't route clean. DROUTE_END_ITER= removes the bound.
 step "Route in detail"
 set route_options [list -output_drc $flow_dir/5_route_drc.rpt -verbose 1]
-set end_iteration [setting DROUTE_END_ITER ""]
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 3}]
 if {$end_iteration ne ""} {
   lappend route_options -droute_end_iter $end_iteration
 }
