@@ -11,3 +11,9 @@ trial routability-driven placement,global route,before 3722a51 (RTL in progress)
 row variant,global route,843f50e,-1.878,-173.747,0.059 ideal clocks,77089,not run,885255,groute-fifo-variants.rst
 FIFO column variant,placement,843f50e,0.000,0.000,0.051 ideal clocks,not run,not run,885255,groute-fifo-variants.rst
 FIFO column variant,global route,843f50e,-19.361,-889.498,0.054 ideal clocks,85969,not run,885255,groute-fifo-variants.rst
+denominators cleared at reset,placement,535939c,-2.467,-44.556,0.073 ideal clocks,not run,not run,887648,rtl-freeze-fixes.rst
+denominators cleared at reset,clock tree,535939c,-5.410,-225.457,0.050,not run,not run,887648,rtl-freeze-fixes.rst
+denominators cleared at reset,global route after the tree,535939c,-17.955,-1246.566,-0.015,106641,not run,887648,groute-after-tree.rst
+correlation pipelined (RTL freeze),placement,2042712,-0.076,-0.153,0.053 ideal clocks,not run,not run,892079,rtl-freeze-fixes.rst
+correlation pipelined (RTL freeze),clock tree,2042712,0.000,0.000,0.047,not run,not run,892079,groute-after-tree.rst
+correlation pipelined (RTL freeze),global route after the tree,2042712,see record,see record,see record,32986,not run,892079,groute-after-tree.rst
