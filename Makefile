@@ -58,12 +58,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/func.sdc
 	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
 route: $(FLOW_DIR)/5_route.odb
-final: $(FLOW_DIR)/6_final.odb
+final: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(SETUP)
 	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/finish.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
+# The finishing stage writes the database, DEF, netlist, SPEF and SDCs, and
+# the GDS last, so the GDS stands for the whole stage.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb flow/finish.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views
@@ -74,7 +76,7 @@ VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/htd_$(corner).lib)
 
 views: $(VIEWS)
 
-$(FLOW_DIR)/views/htd_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl
+$(FLOW_DIR)/views/htd_%.lib: $(FLOW_DIR)/6_final.gds flow/views.tcl constraints/func.sdc $(SETUP)
 	$(call stage,views_$*,CORNER=$* $(OPENROAD) flow/views.tcl)
 
 # Project checks
@@ -109,7 +111,8 @@ scan-sim: $(FLOW_DIR)/3_place.odb
 	  --chains $(FLOW_DIR)/3_scan_chains.txt --work $(FLOW_DIR)/scan_sim)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt $(FLOW_DIR)/logs
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.txt $(FLOW_DIR)/logs \
+	  $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.lyt $(FLOW_DIR)/views
 
 # Model and vectors
 .PHONY: model cases ci
@@ -154,7 +157,7 @@ image: $(FLOW_DIR)/3_place.odb
 SIGNOFF_STEPS := signoff-run scan-sim-final four-state utilization clock-skew-final density check-floorplan
 
 .PHONY: signoff signoff-run scan-sim-final clock-skew-final
-signoff: $(FLOW_DIR)/6_final.odb views
+signoff: $(FLOW_DIR)/6_final.gds views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -164,11 +167,11 @@ signoff: $(FLOW_DIR)/6_final.odb views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-run: $(FLOW_DIR)/6_final.odb
+signoff-run: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/htd.toml -j $(NUM_THREADS)
 
-scan-sim-final: $(FLOW_DIR)/6_final.odb
+scan-sim-final: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v
 
-clock-skew-final: $(FLOW_DIR)/6_final.odb
+clock-skew-final: $(FLOW_DIR)/6_final.gds
 	$(call stage,clock_skew_final,DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl)
