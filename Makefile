@@ -37,7 +37,7 @@ groute: $(FLOW_DIR)/3_groute.odb
 $(NETLIST_DIR)/1_synth.v: $(RTL) design.json flow/synth.tcl $(SETUP)
 	$(call stage,1_synth,TMPDIR=/tmp yosys -q -l $(LOGS)/1_synth_full.log -c flow/synth.tcl)
 
-$(NETLIST_DIR)/1_scan.odb: $(NETLIST_DIR)/1_synth.v flow/scan.tcl $(SETUP)
+$(NETLIST_DIR)/1_scan.odb: $(NETLIST_DIR)/1_synth.v flow/scan.tcl flow/clock_root.tcl $(SETUP)
 	$(call stage,1_scan,$(OPENROAD) flow/scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETUP)
@@ -46,7 +46,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETU
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP)
 	$(call stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(SETUP)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/stitch.tcl flow/clock_root.tcl constraints/func.sdc $(SETUP)
 	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/3_groute.odb: $(FLOW_DIR)/3_place.odb flow/groute.tcl $(SETUP)

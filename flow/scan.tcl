@@ -15,33 +15,7 @@ set_dont_use $dont_use
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Follow a clock net back through gates and buffers to its port
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *__sdlclkp* $master] || [string match *__dlclkp* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # Swap every flop for its scan twin
 # A scan twin has the same pins plus SCD and SCE, so the instance is rebuilt

@@ -1,32 +1,6 @@
 # Scan chain stitching
 
-# Follow a clock net back through gates and buffers to its port
-proc scan_clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *__sdlclkp* $master] || [string match *__dlclkp* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|inv|dlygate)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # Read the chain lengths and synchronizer first stages of the plan
 proc read_scan_plan {path} {
@@ -253,7 +227,7 @@ proc stitch_scan_chains {plan_path order_path} {
     if {[[$inst findITerm SCD] getNet] ne "NULL"} {
       error "flop [$inst getName] is already stitched"
     }
-    set port [scan_clock_root [[$inst findITerm CLK] getNet]]
+    set port [clock_root [[$inst findITerm CLK] getNet]]
     if {$port ni {clk reg_clk}} {
       error "flop [$inst getName] is clocked from '$port'"
     }
