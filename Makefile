@@ -37,7 +37,7 @@ groute: $(FLOW_DIR)/3_groute.odb
 $(NETLIST_DIR)/1_synth.v: $(RTL) design.json flow/synth.tcl $(SETUP)
 	$(call stage,1_synth,TMPDIR=/tmp yosys -q -l $(LOGS)/1_synth_full.log -c flow/synth.tcl)
 
-$(NETLIST_DIR)/1_scan.odb: $(NETLIST_DIR)/1_synth.v flow/scan.tcl flow/clock_root.tcl $(SETUP)
+$(NETLIST_DIR)/1_scan.odb: $(NETLIST_DIR)/1_synth.v flow/scan.tcl flow/trace.tcl $(SETUP)
 	$(call stage,1_scan,$(OPENROAD) flow/scan.tcl)
 
 $(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETUP)
@@ -46,7 +46,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(NETLIST_DIR)/1_scan.odb flow/floorplan.tcl $(SETU
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP)
 	$(call stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/stitch.tcl flow/clock_root.tcl constraints/func.sdc $(SETUP)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_pdn.odb flow/place.tcl flow/stitch.tcl flow/trace.tcl constraints/func.sdc $(SETUP)
 	$(call stage,3_place,$(OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/3_groute.odb: $(FLOW_DIR)/3_place.odb flow/groute.tcl $(SETUP)
@@ -54,7 +54,7 @@ $(FLOW_DIR)/3_groute.odb: $(FLOW_DIR)/3_place.odb flow/groute.tcl $(SETUP)
 
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/trace.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 	$(call stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
 route: $(FLOW_DIR)/5_route.odb
@@ -142,14 +142,12 @@ ci:
 signoff-function:
 	signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 
-# Layout picture for the README, made from the placed database
+# Layout picture for the README, rendered from the final GDS
+PYTHON_EXE ?= python3
+
 .PHONY: image
-image: $(FLOW_DIR)/3_place.odb
-	DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) scripts/layout_image.tcl
-	python3 scripts/layout_image.py $(FLOW_DIR)/layout_image.def doc/layout.png \
-	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+image: $(FLOW_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/6_final.gds doc/layout.png
 
 # Sign-off
 # Every step runs even when an earlier one failed, and the closing line

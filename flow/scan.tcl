@@ -15,7 +15,7 @@ set_dont_use $dont_use
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-source [file join [file dirname [info script]] clock_root.tcl]
+source [file join [file dirname [info script]] trace.tcl]
 
 # Swap every flop for its scan twin
 # A scan twin has the same pins plus SCD and SCE, so the instance is rebuilt

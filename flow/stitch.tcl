@@ -1,6 +1,6 @@
 # Scan chain stitching
 
-source [file join [file dirname [info script]] clock_root.tcl]
+source [file join [file dirname [info script]] trace.tcl]
 
 # Read the chain lengths and synchronizer first stages of the plan
 proc read_scan_plan {path} {

@@ -1,6 +1,7 @@
 # Clock skew and insertion delay
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow trace.tcl]
 
 set db_file [setting DB $flow_dir/4_cts.odb]
 set judged_corners {slow fast}
@@ -213,60 +214,6 @@ if {[catch {
     puts [format "%-42s %6d   %8.3f        %.3f" $label [llength $times] $mean $spread]
   }
 
-  # Find the flops whose clock an SRAM port must match
-  # These capture the port's read data, through buffers only, or, where the
-  # port is never read, launch its address.
-  proc fed_flops {net} {
-    set flops {}
-    set nets [list $net]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *__sdf* $master] && [[$load getMTerm] getName] eq "D"} {
-          lappend flops $inst
-        } elseif {[regexp {__(buf|clkbuf|dlygate)} $master]} {
-          lappend nets [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    return $flops
-  }
-
-  proc driving_flop {net} {
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-      set inst [[$net getFirstOutput] getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *__sdf* $master]} {
-        return [list $inst]
-      }
-      if {![regexp {__(buf|clkbuf|dlygate)} $master]} break
-      set net [[$inst findITerm A] getNet]
-    }
-    return {}
-  }
-
-  proc port_flops {sram port} {
-    set capture {}
-    set launch {}
-    foreach iterm [$sram getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set pin [[$iterm getMTerm] getName]
-      if {[string match "dout$port\\\[*" $pin]} {
-        lappend capture {*}[fed_flops $net]
-      } elseif {[string match "addr$port\\\[*" $pin]} {
-        lappend launch {*}[driving_flop $net]
-      }
-    }
-    if {[llength $capture]} {
-      return [list capture [lsort -unique $capture]]
-    }
-    return [list launch [lsort -unique $launch]]
-  }
-
   # Compare each SRAM clock pin with its flops
   puts "\nSRAM clock pin                        flops        slow: pin  flops  offset   fast: pin  flops  offset"
   set srams {}
@@ -282,7 +229,7 @@ if {[catch {
     lassign $pair name inst
     foreach port {0 1} {
       set pin $name/clk$port
-      lassign [port_flops $inst $port] kind flops
+      lassign [sram_port_flops $inst $port] kind flops
       if {![llength $flops]} {
         fail "$pin has no flops on its data pins"
         continue
