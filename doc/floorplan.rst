@@ -193,4 +193,4 @@ Running the flow
 Freezing the outline
 --------------------
 
-Once the RTL is frozen, set ``CELL_AREA_UM2`` to the measured C, as the default in ``flow/setup.tcl``. The outline, the SRAMs and the pins are then derived from that figure and no longer move with a new synthesis, and the floorplan check also fails if the netlist drifts more than 2% from it.
+The outline is frozen at the C measured at RTL freeze, 892,079.3248 um2, which is the default of ``CELL_AREA_UM2`` in ``flow/setup.tcl``. The outline, the SRAMs and the pins are derived from that figure and no longer move with a new synthesis, and the floorplan check fails if the netlist drifts more than 2% from it. ``CELL_AREA_UM2=`` on the command line sizes the outline from the netlist's own area again.

@@ -76,15 +76,15 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set abc_script [setting ABC_SCRIPT delay]
 
 # Floorplan
-# Size the core from the scan-inserted cell area, or from CELL_AREA_UM2 once
-# the outline is frozen.
+# The outline is frozen at the scan-inserted cell area measured at RTL
+# freeze. CELL_AREA_UM2= sizes it from the netlist's own area instead.
 set utilization 0.44
 set strip_utilization 0.48
 set aspect_ratio 1.5
 set core_margin 10.0
 set channel [setting CHANNEL_UM 25.0]
 set fifo_place [setting FIFO_PLACE row]
-set cell_area_frozen [setting CELL_AREA_UM2 ""]
+set cell_area_frozen [expr {[info exists ::env(CELL_AREA_UM2)] ? $::env(CELL_AREA_UM2) : 892079.3248}]
 set pin_keepout_east 50.0
 set result_width 25.0
 
