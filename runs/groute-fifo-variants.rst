@@ -56,3 +56,37 @@ Neither variant routes. Both overflow on every layer, most on met1 and met2, so 
 Global routing took 44 minutes on 4 threads, most of it in the router's 50 extra rip-up rounds. On one netlist those rounds stopped at once with GRT-0229 (an edge count of 65535), and the script then routes again without them, which reported 69,270 for that netlist.
 
 Not checked: the column variant with the banks moved west into the room that the FIFO row leaves, and the static drop at the turned RAM, which the fitted met5 pitch joins on one side per supply.
+
+At RTL freeze
+-------------
+
+Both arrangements were placed again from the frozen netlist (commit 2042712, C = 892,079 um2) and routed globally before the clock tree with ten rip-up rounds. The row arrangement stays ahead at global route, while the column comes closer to the density target:
+
+.. code-block:: text
+
+   row:     Total          1254283        826903           65.93%            18 / 18 / 28656
+   column:  Total          1256711        832368           66.23%            22 / 22 / 30948
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Placed WNS / TNS (ns)
+     - Tiles over 60%
+     - Cells in channels
+     - Overflow
+     - Wirelength (m)
+   * - row (kept)
+     - -0.076 / -0.153
+     - 5 of 252, highest 63.0%
+     - 8
+     - 28,656
+     - 8.05
+   * - column
+     - -0.038 / -0.045
+     - 2 of 252, highest 60.5%
+     - 7
+     - 30,948
+     - 8.11
+
+Neither meets the density target, and neither routes, so the row arrangement is kept for the first full pass.

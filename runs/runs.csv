@@ -17,3 +17,6 @@ denominators cleared at reset,global route after the tree,535939c,-17.955,-1246.
 correlation pipelined (RTL freeze),placement,2042712,-0.076,-0.153,0.053 ideal clocks,not run,not run,892079,rtl-freeze-fixes.rst
 correlation pipelined (RTL freeze),clock tree,2042712,0.000,0.000,0.047,not run,not run,892079,groute-after-tree.rst
 correlation pipelined (RTL freeze),global route after the tree,2042712,see record,see record,see record,32986,not run,892079,groute-after-tree.rst
+row variant at RTL freeze,global route before the tree (10 rounds),2042712,-2.061,-167.863,not run,28656,not run,892079,groute-fifo-variants.rst
+FIFO column variant at RTL freeze,placement,2042712,-0.038,-0.045,not run,not run,not run,892079,groute-fifo-variants.rst
+FIFO column variant at RTL freeze,global route before the tree (10 rounds),2042712,-2.073,-190.224,not run,30948,not run,892079,groute-fifo-variants.rst
