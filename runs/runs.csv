@@ -21,3 +21,4 @@ row variant at RTL freeze,global route before the tree (10 rounds),2042712,-2.06
 FIFO column variant at RTL freeze,placement,2042712,-0.038,-0.045,not run,not run,not run,892079,groute-fifo-variants.rst
 FIFO column variant at RTL freeze,global route before the tree (10 rounds),2042712,-2.073,-190.224,not run,30948,not run,892079,groute-fifo-variants.rst
 first full pass (passes 0 and 1),detailed route,2042712,-2.205 (global-route estimate),-237.022,-0.841,32986,270416 router markers,892079,route-first-pass.rst
+first full pass,sign-off,2042712 (flow at 9876a80),-2.178,not reported,-1.088,32986,46768 sign-off markers; 19 DRC rules,1067620 (with repair and tree),signoff-first-pass.rst
