@@ -43,7 +43,7 @@ Sign-off: first full pass
      - the first clock tree (see its record)
    * - drc
      - 19 rules, 28,869 markers of met1 spacing and 10,409 of met2 spacing
-     - the unfinished routing, and markers on vertical lines (x about 1,108 to 1,110 um) through the band and over bank 0 that point at the power grid's via stacks; not analysed yet
+     - the unfinished routing, and markers on the via stacks that join the VSS met4 strap at x 1,108.5 to 1,110.1 um to the met1 rails (m2.2 at 1,108.48, 995.52 um lies on a stack's met2 pad), and on the same line over bank 0; not analysed further
    * - lvs
      - 4,783 shorts, one of them between VDD and VSS; 47,226 places where a wire touches the inner met1 of a 256x32 SRAM and 563 at the FIFO RAM
      - shorts from the unfinished routing; the SRAM faults are not explained yet, since the SRAM LEFs block met1 over the whole macro and the grid puts no rails there

@@ -59,7 +59,7 @@ Open, each listed in `signoff/pending` where sign-off sees it:
 - `model/check_model.py` fails one of its 20 checks: after a 3,000-count step in every band, Q can go indefinite without ``FAULT`` (`model_startup_step`). The interface document states this as a limit of the 16-bit rounding that the requirements ask for.
 - The mutant in detect's nu exponent hold survived at an earlier RTL and is not proven equivalent (`mutant_survivor_109`). The frozen RTL's sample has three survivors, all shown equivalent in `runs/bench-mutants.rst`.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
-- The sign-off rows of the first full pass: routing (46,768 markers), antennas (224 nets), DRC (19 rules, many markers on vertical lines through the band and over bank 0 that point at the power grid's via stacks, not analysed yet), LVS (4,783 shorts, and signal wires at the SRAMs' inner met1, whose cause is not found yet), slack (setup -2.178 ns, hold -1.088 ns), electrical (17,375 pins over the slew limit at the slow corner), clocks (one port register 0.508 ns from the mean arrival, 36 clock pins over 150 ps of slew) and rtl (778 registers not proved, 777 of them without a partner after synthesis renamed or merged them; equiv passes).
+- The sign-off rows of the first full pass: routing (46,768 markers), antennas (224 nets), DRC (19 rules; many markers sit on the via stacks of the VSS met4 strap at x 1,108.5 um and on its line over bank 0, cause not analysed yet), LVS (4,783 shorts, and signal wires at the SRAMs' inner met1, whose cause is not found yet), slack (setup -2.178 ns, hold -1.088 ns), electrical (17,375 pins over the slew limit at the slow corner), clocks (one port register 0.508 ns from the mean arrival, 36 clock pins over 150 ps of slew) and rtl (778 registers not proved, 777 of them without a partner after synthesis renamed or merged them; equiv passes).
 - The model's own checks run outside CI (`make model`, about 4 minutes).
 
 ## Using it
