@@ -85,12 +85,14 @@ report_worst_slack -min -digits 3
 
 # Route in detail
 # The router takes met1 to met4 from set_routing_layers, since this
-# OpenROAD refuses its own layer options (DRT-0509). It stops after three
-# passes while global routing overflows, which bounds the run time of a pass
-# that can't route clean. DROUTE_END_ITER= removes the bound.
+# OpenROAD refuses its own layer options (DRT-0509). It stops after two
+# passes while global routing overflows, which bounds the run time of a route
+# that can't be clean: on the first full pass the second pass took the
+# markers only from 274,722 to 270,416 in about an hour (runs/route-first-pass.rst).
+# DROUTE_END_ITER= removes the bound.
 step "Route in detail"
 set route_options [list -output_drc $flow_dir/5_route_drc.rpt -verbose 1]
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 3}]
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 1}]
 if {$end_iteration ne ""} {
   lappend route_options -droute_end_iter $end_iteration
 }

@@ -10,7 +10,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 The first full pass took the frozen RTL through scan stitching, the clock trees, routing and the GDS, and ran the sign-off on it. It is not signed off: global routing still overflows, so the routed database is not clean, and every miss stands in `signoff/pending`.
 
-The figures of the first full pass come from one checkout at the frozen RTL: synthesis to the clock tree by make at commit 2042712, then `flow/route.tcl` with ten rip-up rounds, two antenna rounds and two detailed-routing passes (`DROUTE_END_ITER=1`), and at commit 9876a80 `flow/finish.tcl`, `flow/views.tcl` for each corner, the own checks and `signoff run signoff/htd.toml --record`. Since its clock tree stage ran, the flow changed only by moving shared tracing procedures into `flow/trace.tcl` (seen to give the same chains and SRAM flops), by freezing the outline at the measured C (the same outline) and by routing defaults that equal the run's settings but for a bound of three detailed-routing passes. `make signoff` from a clean checkout has not been run yet.
+The figures of the first full pass come from one checkout at the frozen RTL: synthesis to the clock tree by make at commit 2042712, then `flow/route.tcl` with ten rip-up rounds, two antenna rounds and two detailed-routing passes (`DROUTE_END_ITER=1`), and at commit 9876a80 `flow/finish.tcl`, `flow/views.tcl` for each corner, the own checks and `signoff run signoff/htd.toml --record`. Since its clock tree stage ran, the flow changed only by moving shared tracing procedures into `flow/trace.tcl` (seen to give the same chains and SRAM flops), by freezing the outline at the measured C (the same outline) and by routing defaults that equal the run's settings. `make signoff` from a clean checkout has not been run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
