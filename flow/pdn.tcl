@@ -45,9 +45,17 @@ if {$turned > 1} {
 # The met5 straps cross the whole core, SRAMs included, and are the block's
 # supply pins. The first strap is VSS, centred at the offset. The met4 straps
 # stop at the SRAMs, whose own met4 rings take over.
+#
+# The VSS met4 straps sit half a met2 track east of the midpoint between the
+# VDD straps. Exactly at the midpoint, every VSS via stack's met2 pad lay
+# 0.08 um from a met2 track, under the 0.14 um of m2.2, while the VDD pads
+# lay 0.31 um from theirs. The shift puts every pad 0.31 um from its track.
+set strap4_offset [expr {$strap4_pitch / 2 + 0.23}]
+set strap4_spacing [expr {$strap4_pitch / 2 - 0.23 - $strap4_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 2}]
+add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch \
+  -offset $strap4_offset -spacing $strap4_spacing
 add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch -offset $strap5_offset
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
