@@ -25,7 +25,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute cts route final views check-floorplan clock-skew four-state utilization density early ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts route final views check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -99,7 +99,10 @@ density: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	$(call stage,early,signoff run signoff/htd.toml --early $(FLOW_DIR)/3_place.odb)
 
-ci-flow: place check-floorplan density early utilization four-state scan-sim
+sram-pins: $(FLOW_DIR)/3_place.odb scripts/sram_pins.tcl
+	$(call stage,sram_pins,DB=$(FLOW_DIR)/3_place.odb REPORT=$(FLOW_DIR)/sram_pins.rpt $(OPENROAD) scripts/sram_pins.tcl)
+
+ci-flow: place check-floorplan density early utilization four-state scan-sim sram-pins
 
 # Scan shift simulation
 # SCAN_NETLIST picks the netlist, so that the same run can check the final one.
@@ -152,9 +155,9 @@ image: $(FLOW_DIR)/6_final.gds
 # Sign-off
 # Every step runs even when an earlier one failed, and the closing line
 # counts them. The own checks run on the final layout where they can.
-SIGNOFF_STEPS := signoff-run scan-sim-final four-state utilization clock-skew-final density check-floorplan
+SIGNOFF_STEPS := signoff-run scan-sim-final four-state utilization clock-skew-final sram-pins-final density check-floorplan
 
-.PHONY: signoff signoff-run scan-sim-final clock-skew-final
+.PHONY: signoff signoff-run scan-sim-final clock-skew-final sram-pins-final
 signoff: $(FLOW_DIR)/6_final.gds views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -170,6 +173,10 @@ signoff-run: $(FLOW_DIR)/6_final.gds
 
 scan-sim-final: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+
+sram-pins-final: $(FLOW_DIR)/6_final.gds
+	$(call stage,sram_pins_final,DB=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final_slow.spef \
+	  REPORT=$(FLOW_DIR)/sram_pins_final.rpt $(OPENROAD) scripts/sram_pins.tcl)
 
 clock-skew-final: $(FLOW_DIR)/6_final.gds
 	$(call stage,clock_skew_final,DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl)

@@ -109,6 +109,45 @@ puts "scan_en trunk: [cluster_buffers scan_en sky130_fd_sc_hd__buf_8 500] buffer
 step "Buffer the ports"
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Drive the SRAM address, mask and select pins at the pins
+# Each switching pin gets its own buffer in the channel, 4 um out from the
+# macro edge, so that the wire to the pin is a few microns long. The short
+# nets are kept from repair, which would otherwise buffer or merge them.
+step "Drive the SRAM inputs"
+set sram_driver [setting SRAM_DRIVER sky130_fd_sc_hd__buf_8]
+set drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  array unset sram_pins
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set sram_pins([get_full_name $pin]) $pin
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(addr[01]|wmask0|csb[01]|web0)(\[|$)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    if {[string match *__conb_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $units}]
+    set distances [list [expr {$x - [$macro xMin] / $units}] [expr {[$macro xMax] / $units - $x}] \
+      [expr {$y - [$macro yMin] / $units}] [expr {[$macro yMax] / $units - $y}]]
+    set edge [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    switch $edge {
+      0 { set x [expr {[$macro xMin] / $units - 4.0}] }
+      1 { set x [expr {[$macro xMax] / $units + 4.0}] }
+      2 { set y [expr {[$macro yMin] / $units - 4.0}] }
+      3 { set y [expr {[$macro yMax] / $units + 4.0}] }
+    }
+    set buffer [insert_buffer -buffer_cell $sram_driver -buffer_name sram_drive -net_name sram_drive \
+      -load_pins $sram_pins([$inst getName]/[[$iterm getMTerm] getName]) -location [list $x $y]]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    incr drivers
+  }
+}
+puts "SRAM pin drivers: $drivers"
+
 step "Repair slews, loads and ties"
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
