@@ -20,7 +20,8 @@ foreach {layer adjustment} $layer_adjustment {
 # When the router's extra rip-up rounds overrun an edge count (GRT-0229), the
 # route is rerun without them, so that the overflow is still reported.
 step "Route globally"
-if {[catch {global_route -allow_congestion -verbose \
+set congestion_iterations [setting GRT_CONGESTION_ITERATIONS 50]
+if {[catch {global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
       -congestion_report_file $flow_dir/3_groute_congestion.rpt} message]} {
   puts "global_route stopped: $message"
   step "Route globally without extra rounds"
