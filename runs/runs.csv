@@ -22,3 +22,7 @@ FIFO column variant at RTL freeze,placement,2042712,-0.038,-0.045,not run,not ru
 FIFO column variant at RTL freeze,global route before the tree (10 rounds),2042712,-2.073,-190.224,not run,30948,not run,892079,groute-fifo-variants.rst
 first full pass (passes 0 and 1),detailed route,2042712,-2.205 (global-route estimate),-237.022,-0.841,32986,270416 router markers,892079,route-first-pass.rst
 first full pass,sign-off,2042712 (flow at 9876a80),-2.178,not reported,-1.088,32986,46768 sign-off markers; 19 DRC rules,1067620 (with repair and tree),signoff-first-pass.rst
+SRAM drivers at the pins,placement,9f50106,-0.076,-0.153,not run,not run,not run,892079,sram-pin-drivers.rst
+SRAM drivers at the pins,global route before the tree (10 rounds),9f50106,-2.450,-210.369,not run,28505,not run,892079,sram-pin-drivers.rst
+north banks side by side (not adopted),placement,9f50106 with the floorplan trial,0.000,0.000,not run,not run,not run,892079,floorplan-north-banks.rst
+north banks side by side (not adopted),global route before the tree (10 rounds),9f50106 with the floorplan trial,-2.438,-168.428,not run,28699,not run,892079,floorplan-north-banks.rst
