@@ -101,6 +101,8 @@ Channels and keep-outs
 
 Every SRAM has a 25 um channel on each side, covered by a soft placement blockage. Global placement puts no logic there, while repair buffers, the read capture flops and the strong drivers of the address, mask and select pins may still be legalized into them. Rows are cut only 2 um around each SRAM, so the channels have rows and taps.
 
+Each switching address, mask and select pin of an SRAM is driven by its own ``buf_8``, which the placement step puts in the channel 4 um from the macro edge and legalization leaves within 20 um of the pin. The net from buffer to pin is kept from repair. No cell meets the views' 0.04 ns on the address pins at the slow corner, so those 98 pins are listed under ``[[timing.macro_pin]]`` with their measured slews and held to the SDC's 0.75 ns. ``make sram-pins`` checks the drivers and reports the slews.
+
 The width is the lower end of the planned 25 to 30 um. On a trial synthesis of the RTL in progress, 30 um channels and the east column left the placer so little area that 71 density tiles went over 60%, against 34 at 25 um. Global routing overflows at either width (see the run records), so the channels are not yet proven by routing.
 
 Regions
@@ -162,7 +164,7 @@ Power grid
    * - met1
      - rails on every row, 0.48 um
    * - met4
-     - vertical straps 1.6 um wide at 27.14 um pitch, stopped 2 um short of each SRAM
+     - vertical straps 1.6 um wide at 27.14 um pitch, stopped 2 um short of each SRAM; each VSS strap lies 0.23 um east of the midpoint between its VDD neighbours, so that every via stack's met2 pad clears the met2 tracks by 0.31 um
    * - met5
      - horizontal straps 1.6 um wide at 27.2 um pitch (27.56 um in the column variant) across the whole core, SRAMs included; these are the block's ``VDD`` and ``VSS`` pins
    * - SRAM rings
