@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
      - No driver 400 um from an SRAM address or mask pin meets its 0.04 ns transition limit at the slow corner.
      - high
      - Channels admit buffers, and a strong driver sits at each such pin. Pins that still miss are listed with their measured slew.
-     - slew report at the slow corner on the routed design
+     - ``make sram-pins`` on the placement and ``make sram-pins-final`` on the final layout (driver within 20 um, slow-corner slew of each pin)
    * - 14
      - A glint (k = 6, r(0) = 20,010 on P(0,0) = 10^9) cancels P'(0,0) below the 16-bit rounding of g u, making it about -7,900 where +2,700 is exact. The entry then only grows more negative.
      - high
