@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
       2 { set y [expr {[$macro yMin] / $units - 4.0}] }
       3 { set y [expr {[$macro yMax] / $units + 4.0}] }
     }
-    set buffer [insert_buffer -buffer_cell $sram_driver -buffer_name sram_drive -net_name sram_drive \
+    set buffer [insert_buffer -buffer_cell $sram_driver -buffer_name sram_drive -net_name sram_pin \
       -load_pins $sram_pins([$inst getName]/[[$iterm getMTerm] getName]) -location [list $x $y]]
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     incr drivers
