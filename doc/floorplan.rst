@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is one flat level, ``htd``, in a rectangle 1.5 times as wide as it is tall. Two rows of SRAMs run along the north and south edges, and the logic fills the band between them. Each SRAM's read port faces the band. The east column holds only the result register, because the strip revision later removes most of it. The flow scripts in ``flow/`` build everything below from the netlist and find every object by its master or name, so the same scripts serve a new synthesis.
+The block is one flat level, ``htd``, in a rectangle 1.5 times as wide as it is tall. Two rows of SRAMs run along the north and south edges, and the logic fills the band between them. Each SRAM's read port faces the band. The result register sits in a 25 um column at the east edge, at its pins. Beside the band, the strip that the second revision removes holds logic in this one, since that revision places the design again. The flow scripts in ``flow/`` build everything below from the netlist and find every object by its master or name, so the same scripts serve a new synthesis.
 
 The figures here come from the flow on the frozen RTL (commit "Pipeline detect's correlation between the product, the alignment and the sum"), at the cell area given in the table of sizes. They are derived again at every synthesis until the outline is frozen (see "Freezing the outline").
 
@@ -59,7 +59,7 @@ SRAMs
    * - ``u_lane0.u_bank.u_sram``
      - 1 kbyte 32x256
      - MX
-     - 908.04, 1059.20
+     - 1047.42, 1059.20
      - south
    * - ``u_lane1.u_bank.u_sram``
      - 1 kbyte 32x256
@@ -82,11 +82,12 @@ SRAMs
      - 1577.34, 38.00
      - north
 
-Banks 0 and 2 share a column, as do banks 1 and 3, so each lane pair meets the band at the same x. The SRAMs are placed by these rules:
+The SRAMs are placed by these rules:
 
 - Every SRAM keeps one channel to the core edge and to its neighbours.
-- The macro rows end one channel west of the east column. The east column is the strip plus 25 um that the result register keeps in the strip revision.
-- Width left over is split equally between the gap after the FIFO RAM and the gap between the banks. Those gaps (about 189 um here) are free area beside the banks, and they keep the same width in the strip revision, whose core the FIFO row fits with 164 um to spare in each gap.
+- The macro rows end one channel west of the strip plus the 25 um that the result register keeps in the strip revision, so no SRAM moves in that revision.
+- In the south row, width left over is split equally between the gap after the FIFO RAM and the gap between banks 2 and 3. Those gaps (about 189 um here) are free area beside the banks, and they keep the same width in the strip revision, whose core the FIFO row fits with 164 um to spare in each gap.
+- In the north row, banks 0 and 1 stand side by side at the east end, two channels apart, and the register area takes the rest. With a gap between them, the placer spilled detect's logic from the register area into it and joined the two parts straight across bank 0, where no horizontal track is free (``runs/floorplan-north-banks.rst``).
 - x is rounded to the site grid, and each top edge to 0.8 um above a multiple of 6.9 um, an offset at which SRAM pins routed where others overflowed. Rounding always moves away from the nearest core edge.
 
 The write port (``din0``, ``wmask0``, ``clk0``) is on the far side of each SRAM, so write data goes round the macro in its channels.
@@ -103,7 +104,7 @@ Every SRAM has a 25 um channel on each side, covered by a soft placement blockag
 
 Each switching address, mask and select pin of an SRAM is driven by its own ``buf_8``, which the placement step puts in the channel 4 um from the macro edge and legalization leaves within 20 um of the pin. The net from buffer to pin is kept from repair. No cell meets the views' 0.04 ns on the address pins at the slow corner, so those 98 pins are listed under ``[[timing.macro_pin]]`` with their measured slews and held to the SDC's 0.75 ns. ``make sram-pins`` checks the drivers and reports the slews.
 
-The width is the lower end of the planned 25 to 30 um. On a trial synthesis of the RTL in progress, 30 um channels and the east column left the placer so little area that 71 density tiles went over 60%, against 34 at 25 um. Global routing overflows at either width (see the run records), so the channels are not yet proven by routing.
+The width is the lower end of the planned 25 to 30 um. On a trial synthesis of the RTL in progress, 30 um channels and the then blocked east column left the placer so little area that 71 density tiles went over 60%, against 34 at 25 um. Global routing overflows at either width (see the run records), so the channels are not yet proven by routing.
 
 Regions
 -------
@@ -118,16 +119,22 @@ Regions
      - y 481.2 to 1034.2, full width
      - FIFO control, mean tracker, arrays, pass control, lanes, detect
    * - register area
-     - x 540.2 to 883.0, north row
-     - register port, under its pins
-   * - gaps in the rows
-     - between the FIFO RAM and bank 2, and between the banks
+     - x 540.2 to 1022.4, north row
+     - register port under its pins, detect
+   * - gaps in the south row
+     - between the FIFO RAM and bank 2, and between banks 2 and 3
      - lane logic beside its banks
-   * - east column
-     - x 2081.7 to the east edge
+   * - east column beside the band
+     - x 2081.7 to 2198.6, y 481.2 to 1034.2
+     - logic; the strip revision removes all east of x 2106.7
+   * - east column beside the macro rows
+     - x 2081.7 to 2198.6, north and south of the band
+     - kept free by a soft blockage, since logic there is joined to the band across an SRAM
+   * - result column
+     - x 2198.6 to the east edge
      - result register only
 
-The placer's regions cannot be used together with the channel blockages, since it then counts every blockage against each region and diverges. So the lanes are not fenced. Each lane's read capture and write data are tied to its own bank's pins, which keeps them near it. The east column carries a soft blockage of its own, and after global placement the script puts every flop that drives a result port, with the gate in front of it, beside its pin.
+The placer's regions cannot be used together with the channel blockages, since it then counts every blockage against each region and diverges. So the lanes are not fenced. Each lane's read capture and write data are tied to its own bank's pins, which keeps them near it. The result column carries a soft blockage of its own, and after global placement the script puts every flop that drives a result port, with the gate in front of it, beside its pin.
 
 Pins
 ----
@@ -177,6 +184,8 @@ Density
 
 ``scripts/density_map.tcl`` reads the database after global placement and prints the cell area of the netlist in tiles of about 100 um, as a share of each tile's area outside the SRAMs. Channels count as area, as they do in the utilization. Tiles less than a quarter free are shown as ``##`` and not judged. It fails when any tile is above 60%.
 
+The placer aims at 0.58. With the east column open beside the band, that target leaves every tile under 60% (58.3% at most on the frozen RTL). With the whole column blocked the cells filled 59.7% of the placeable area, and the placer could not go below 0.59.
+
 Running the flow
 ----------------
 
@@ -190,7 +199,7 @@ Running the flow
 
 ``FIFO_PLACE=column`` builds the column variant under ``build/flow/column``. Every OpenROAD run uses ``NUM_THREADS`` threads, 4 by default. Logs and stage times are in ``build/flow/logs``.
 
-``scripts/check_floorplan.tcl`` holds the placed database and the flow's settings to these targets: utilization, outline, macro orientation, rows and read-port direction, channels and their blockages, keep-outs, the east column, pin edges and order, supply pins and routing layers, scan replacement, enables and the chain plan.
+``scripts/check_floorplan.tcl`` holds the placed database and the flow's settings to these targets: utilization, outline, macro orientation, rows and read-port direction, channels and their blockages, keep-outs, the result register at its pins, pin edges and order, supply pins and routing layers, scan replacement, enables and the chain plan.
 
 Freezing the outline
 --------------------

@@ -117,10 +117,10 @@ set north_y [expr {$core_y1 - $channel - $bank_h}]
 set south_y [expr {$core_y0 + $channel}]
 
 # Spread the bank columns
-# The macro rows end one channel short of the east column, which is the
-# strip plus the width that the result register keeps in the strip revision.
+# The macro rows end one channel short of the strip plus the width that the
+# result register keeps in the strip revision, so that no SRAM moves there.
 # Width left over goes in equal parts to the gaps after the FIFO RAM and
-# between the banks, where it is free area beside the banks.
+# between the south banks, where it is free area beside the banks.
 set east_x [expr {$strip_edge - $result_width}]
 set west_x [expr {$core_x0 + $channel}]
 set gap [expr {($east_x - $channel - $west_x - $fifo_w - 2 * $bank_w) / 2}]
@@ -131,8 +131,14 @@ if {$gap < $channel && $fifo_place eq "row"} {
 }
 set column0_x [expr {$west_x + $fifo_w + $gap}]
 set column1_x [expr {$column0_x + $bank_w + $gap}]
+
+# Keep the north banks together at the east end
+# Logic that spilled from the register area into a gap between the north banks
+# was joined to the rest straight across bank 0, where no horizontal track is
+# free. The register area takes that width instead.
+set north0_x [expr {$column1_x - 2 * $channel - $bank_w}]
 set box(target) [place_sram $target_ram $west_x $north_y MX 1]
-set box(bank0) [place_sram $bank(0) $column0_x $north_y MX 1]
+set box(bank0) [place_sram $bank(0) $north0_x $north_y MX 1]
 set box(bank1) [place_sram $bank(1) $column1_x $north_y MX 1]
 set box(bank2) [place_sram $bank(2) $column0_x $south_y R0]
 set box(bank3) [place_sram $bank(3) $column1_x $south_y R0]
@@ -161,8 +167,8 @@ set band_y0 [expr {$south_top + $channel}]
 set band_y1 [expr {[lindex $box(bank0) 1] - $channel}]
 set register_x0 [expr {[lindex $box(target) 2] + $channel}]
 set register_x1 [expr {[lindex $box(bank0) 0] - $channel}]
-puts [format "middle band y %.1f to %.1f, register area x %.1f to %.1f, east column from x %.1f" \
-  $band_y0 $band_y1 $register_x0 $register_x1 $east_x]
+puts [format "middle band y %.1f to %.1f, register area x %.1f to %.1f, macro rows end at x %.1f" \
+  $band_y0 $band_y1 $register_x0 $register_x1 [expr {$east_x - $channel}]]
 if {$register_x1 - $register_x0 < 40.0} {
   error "the register area between the target RAM and bank 0 is too narrow"
 }
@@ -222,10 +228,15 @@ foreach name [array names box] {
   }
 }
 
-# Block the east column softly
-# Only the result register goes there, and the placement step puts it at its
-# pins. The strip revision removes this column's east part.
-create_blockage -region [list $east_x $core_y0 $core_x1 $core_y1] -soft
+# Block the result column and the strip beside the macro rows softly
+# Only the result register goes in the east 25 um, and the placement step puts
+# it at its pins. The strip beside the band is open to logic, since with the
+# whole strip blocked the placer held every tile at 60% and global routing
+# overflowed wherever logic moved. Beside the macro rows the strip stays
+# blocked, because logic placed there is joined to the band across an SRAM.
+create_blockage -region [list [expr {$core_x1 - $result_width}] $core_y0 $core_x1 $core_y1] -soft
+create_blockage -region [list $east_x $core_y0 [expr {$core_x1 - $result_width}] $band_y0] -soft
+create_blockage -region [list $east_x $band_y1 [expr {$core_x1 - $result_width}] $core_y1] -soft
 
 # Record the derived sizes for the checks
 set record [open $flow_dir/2_floorplan.txt w]

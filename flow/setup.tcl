@@ -96,7 +96,9 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 
 # Placement
-set place_density [setting PLACE_DENSITY 0.59]
+# The part of the strip beside the band is open to logic, which leaves room
+# for a target under the floorplan's 60% limit.
+set place_density [setting PLACE_DENSITY 0.58]
 set place_overflow [setting PLACE_OVERFLOW 0.1]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
 set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 0]

@@ -26,3 +26,10 @@ SRAM drivers at the pins,placement,9f50106,-0.076,-0.153,not run,not run,not run
 SRAM drivers at the pins,global route before the tree (10 rounds),9f50106,-2.450,-210.369,not run,28505,not run,892079,sram-pin-drivers.rst
 north banks side by side (not adopted),placement,9f50106 with the floorplan trial,0.000,0.000,not run,not run,not run,892079,floorplan-north-banks.rst
 north banks side by side (not adopted),global route before the tree (10 rounds),9f50106 with the floorplan trial,-2.438,-168.428,not run,28699,not run,892079,floorplan-north-banks.rst
+strip open (not adopted),global route before the tree (10 rounds),9f50106 with the floorplan trial,-2.098,-223.446,not run,27836,not run,892079,floorplan-strip-open.rst
+north banks side by side and strip open (not adopted),global route before the tree (10 rounds),9f50106 with the floorplan trial,-2.185,-226.408,not run,15187,not run,892079,floorplan-strip-open.rst
+same with routability-driven placement (not adopted),global route before the tree (10 rounds),9f50106 with the floorplan trial,-2.200,-285.580,not run,11640,not run,892079,floorplan-strip-open.rst
+keepdc synthesis with the strip open (not adopted),global route before the tree (10 rounds),3ab793f with the trials,-2.751,-193.127,not run,26145,not run,895464,synth-keepdc.rst
+keepdc synthesis with the adopted floorplan (not adopted),global route before the tree (10 rounds),3ab793f with the trials,-2.102,-114.658,not run,34470,not run,895464,synth-keepdc.rst
+north banks side by side and east column open beside the band (adopted),placement,3ab793f with this floorplan,-0.014,-0.014,not run,not run,not run,892079,floorplan-strip-open.rst
+north banks side by side and east column open beside the band (adopted),global route before the tree (10 rounds),3ab793f with this floorplan,-2.236,-214.312,not run,15616,not run,892079,floorplan-strip-open.rst

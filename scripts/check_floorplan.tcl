@@ -313,83 +313,29 @@ foreach inst [$block getInsts] {
 check "no cell over an SRAM" [expr {$overlapping == 0}] "($overlapping)"
 check "no logic in the channels" [expr {$in_channel == 0}] "($in_channel of $cells cells) [join $in_channel_names {, }]" channels
 
-# East column
-# Only result logic may lie east of the strip revision's edge: each result
-# port's buffers and flop, the gate in front of the flop, the buffers and
-# gates on res_tready, the cells on their small nets, and the buffers that
-# drive any net of those.
-set result_insts {}
+# Result register
+# Every flop that drives a result port must sit at its pin, within 40 um of
+# the east edge: the placement step puts it 20 um in, and legalization can
+# move it by another flop's width. The strip west of the result column holds
+# logic, because the strip revision places the design again.
+set result_reach 40.0
+set result_flops 0
+set far_flops {}
 foreach bterm [$block getBTerms] {
-  if {![string match res_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set nets [list $net]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $result_insts $inst] || ![$iterm isInputSignal]} continue
-        dict set result_insts $inst 1
-        if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm X] getNet]
-        }
-      }
-    }
-    continue
+  if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  set driver [$net getFirstOutput]
-  while {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    dict set result_insts $inst 1
-    if {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-      set driver [[[$inst findITerm A] getNet] getFirstOutput]
-      continue
-    }
-    set data [$inst findITerm D]
-    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-      set feeder [[$data getNet] getFirstOutput]
-      if {$feeder ne "NULL"} {
-        dict set result_insts [$feeder getInst] 1
-      }
-    }
-    break
+  if {$driver eq "NULL" || ![string match *__sdf* [[[$driver getInst] getMaster] getName]]} continue
+  incr result_flops
+  lassign [microns [[$driver getInst] getBBox]] x0 y0 x1 y1
+  if {$x0 < $core_x1 - $result_reach} {
+    lappend far_flops [[$driver getInst] getName]
   }
 }
-# Add the cells on their small nets, and the buffer chains that drive their nets
-# Nets of more than 16 pins, such as clock and reset nets before the tree,
-# would otherwise take in most of the design.
-foreach round {cells buffers buffers buffers} {
-  foreach inst [dict keys $result_insts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-      if {$round eq "cells" && [$net getITermCount] > 16} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$round eq "cells"} {
-          dict set result_insts $neighbour 1
-        } elseif {[$other isOutputSignal] && [regexp {__(buf|clkbuf|inv|clkinv)_} [[$neighbour getMaster] getName]]} {
-          dict set result_insts $neighbour 1
-        }
-      }
-    }
-  }
-}
-set strangers 0
-set stranger_names {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  lassign [microns [$inst getBBox]] x0 y0 x1 y1
-  if {$x1 > $strip_edge && ![dict exists $result_insts $inst]} {
-    incr strangers
-    if {[llength $stranger_names] < 5} {
-      lappend stranger_names [$inst getName]
-    }
-  }
-}
-check "east column holds result logic only" [expr {$strangers == 0}] "($strangers others) [join $stranger_names {, }]"
+check "result register at its pins" [expr {$result_flops > 0 && [llength $far_flops] == 0}] \
+  "([llength $far_flops] of $result_flops flops farther than $result_reach um) [join [lrange $far_flops 0 4] {, }]"
 foreach inst $macros {
   lassign [microns [$inst getBBox]] x0 y0 x1 y1
   if {$x1 > $strip_edge - $minimum_channel} {
