@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization, four-state and scan shift checks, and closes with a count of passed and failed steps. It takes about 30 minutes.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization, four-state, scan shift and SRAM pin checks, and closes with a count of passed and failed steps. It takes about 30 minutes.
 
 `make signoff` builds everything from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` in full, and then the project's own checks on the final layout. It takes several hours.
 
@@ -77,7 +77,7 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, databases in `build/flow/` (1_synth.v to 6_final.odb) |
 | `make views` | hand-off views in `build/flow/views/`: a timing model of each corner, one corner a session, and the abstract LEF |
 | `make groute` | global route of the placement before the tree, for floorplan studies |
-| `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim` | the project's own checks |
+| `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
 
 The hand-off views are `6_final.gds`, `views/htd.lef`, `views/htd_<corner>.lib`, `6_final.v`, `6_final_<corner>.spef` and `6_final_func.sdc` and `6_final_shift.sdc`, all in `build/flow/`. `build/` is made by the flow and is not committed.
