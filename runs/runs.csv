@@ -33,3 +33,7 @@ keepdc synthesis with the strip open (not adopted),global route before the tree 
 keepdc synthesis with the adopted floorplan (not adopted),global route before the tree (10 rounds),3ab793f with the trials,-2.102,-114.658,not run,34470,not run,895464,synth-keepdc.rst
 north banks side by side and east column open beside the band (adopted),placement,3ab793f with this floorplan,-0.014,-0.014,not run,not run,not run,892079,floorplan-strip-open.rst
 north banks side by side and east column open beside the band (adopted),global route before the tree (10 rounds),3ab793f with this floorplan,-2.236,-214.312,not run,15616,not run,892079,floorplan-strip-open.rst
+Sklansky carry trees (not adopted),placement,1dc272b with the trial map,0.000,0.000,not run,not run,not run,not measured,synth-adder-choice.rst
+Sklansky carry trees (not adopted),global route before the tree (10 rounds),1dc272b with the trial map,-1.582,-155.758,not run,17383,not run,not measured,synth-adder-choice.rst
+registers held out of synth (not adopted),placement,1dc272b with the trial synthesis,0.000,0.000,not run,not run,not run,890886,synth-held-registers.rst
+registers held out of synth (not adopted),global route before the tree (10 rounds),1dc272b with the trial synthesis,-2.535,-249.8,not run,18522,not run,890886,synth-held-registers.rst
