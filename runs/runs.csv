@@ -37,3 +37,4 @@ Sklansky carry trees (not adopted),placement,1dc272b with the trial map,0.000,0.
 Sklansky carry trees (not adopted),global route before the tree (10 rounds),1dc272b with the trial map,-1.582,-155.758,not run,17383,not run,not measured,synth-adder-choice.rst
 registers held out of synth (not adopted),placement,1dc272b with the trial synthesis,0.000,0.000,not run,not run,not run,890886,synth-held-registers.rst
 registers held out of synth (not adopted),global route before the tree (10 rounds),1dc272b with the trial synthesis,-2.535,-249.8,not run,18522,not run,890886,synth-held-registers.rst
+clock tree with tiles and an own trunk (not adopted),clock tree,1dc272b with runs/cts-tiles-trunk.patch,0.000,0.000,0.046,not run,not run,not measured,cts-tiles-trunk.rst
