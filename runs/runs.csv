@@ -38,3 +38,6 @@ Sklansky carry trees (not adopted),global route before the tree (10 rounds),1dc2
 registers held out of synth (not adopted),placement,1dc272b with the trial synthesis,0.000,0.000,not run,not run,not run,890886,synth-held-registers.rst
 registers held out of synth (not adopted),global route before the tree (10 rounds),1dc272b with the trial synthesis,-2.535,-249.8,not run,18522,not run,890886,synth-held-registers.rst
 clock tree with tiles and an own trunk (not adopted),clock tree,1dc272b with runs/cts-tiles-trunk.patch,0.000,0.000,0.046,not run,not run,not measured,cts-tiles-trunk.rst
+clean make signoff,placement,1dc272b,-0.014,-0.014,not run,not run,not run,892079,signoff-clean-run.rst
+clean make signoff,detailed route (passes 0 and 1),1dc272b,-2.601 (global-route estimate),-338.977,-0.531,18946,219733 router markers,892079,signoff-clean-run.rst
+clean make signoff,sign-off,1dc272b,-2.267,not reported,-0.640,18946,49335 sign-off markers; 20 DRC rules,1065458 (with repair and tree),signoff-clean-run.rst

@@ -82,24 +82,24 @@ reason = "bits 31 to 30 of the result beat are zero"
 # pins are held to the SDC's limit.
 [[timing.macro_pin]]
 name = ["u_detect.u_target_ram.u_sram/addr0[0]", "u_detect.u_target_ram.u_sram/addr0[1]", "u_detect.u_target_ram.u_sram/addr0[2]", "u_detect.u_target_ram.u_sram/addr0[3]", "u_detect.u_target_ram.u_sram/addr0[4]", "u_detect.u_target_ram.u_sram/addr0[5]", "u_detect.u_target_ram.u_sram/addr0[6]", "u_detect.u_target_ram.u_sram/addr0[7]", "u_detect.u_target_ram.u_sram/addr1[0]", "u_detect.u_target_ram.u_sram/addr1[1]", "u_detect.u_target_ram.u_sram/addr1[2]", "u_detect.u_target_ram.u_sram/addr1[3]", "u_detect.u_target_ram.u_sram/addr1[4]", "u_detect.u_target_ram.u_sram/addr1[5]", "u_detect.u_target_ram.u_sram/addr1[6]", "u_detect.u_target_ram.u_sram/addr1[7]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement and 0.093 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"
 
 [[timing.macro_pin]]
 name = ["u_fifo.u_ram.u_sram/addr0[0]", "u_fifo.u_ram.u_sram/addr0[1]", "u_fifo.u_ram.u_sram/addr0[2]", "u_fifo.u_ram.u_sram/addr0[3]", "u_fifo.u_ram.u_sram/addr0[4]", "u_fifo.u_ram.u_sram/addr0[5]", "u_fifo.u_ram.u_sram/addr0[6]", "u_fifo.u_ram.u_sram/addr0[7]", "u_fifo.u_ram.u_sram/addr0[8]", "u_fifo.u_ram.u_sram/addr1[0]", "u_fifo.u_ram.u_sram/addr1[1]", "u_fifo.u_ram.u_sram/addr1[2]", "u_fifo.u_ram.u_sram/addr1[3]", "u_fifo.u_ram.u_sram/addr1[4]", "u_fifo.u_ram.u_sram/addr1[5]", "u_fifo.u_ram.u_sram/addr1[6]", "u_fifo.u_ram.u_sram/addr1[7]", "u_fifo.u_ram.u_sram/addr1[8]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement and 0.091 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"
 
 [[timing.macro_pin]]
 name = ["u_lane0.u_bank.u_sram/addr0[0]", "u_lane0.u_bank.u_sram/addr0[1]", "u_lane0.u_bank.u_sram/addr0[2]", "u_lane0.u_bank.u_sram/addr0[3]", "u_lane0.u_bank.u_sram/addr0[4]", "u_lane0.u_bank.u_sram/addr0[5]", "u_lane0.u_bank.u_sram/addr0[6]", "u_lane0.u_bank.u_sram/addr0[7]", "u_lane0.u_bank.u_sram/addr1[0]", "u_lane0.u_bank.u_sram/addr1[1]", "u_lane0.u_bank.u_sram/addr1[2]", "u_lane0.u_bank.u_sram/addr1[3]", "u_lane0.u_bank.u_sram/addr1[4]", "u_lane0.u_bank.u_sram/addr1[5]", "u_lane0.u_bank.u_sram/addr1[6]", "u_lane0.u_bank.u_sram/addr1[7]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.073 ns at placement and 0.077 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"
 
 [[timing.macro_pin]]
 name = ["u_lane1.u_bank.u_sram/addr0[0]", "u_lane1.u_bank.u_sram/addr0[1]", "u_lane1.u_bank.u_sram/addr0[2]", "u_lane1.u_bank.u_sram/addr0[3]", "u_lane1.u_bank.u_sram/addr0[4]", "u_lane1.u_bank.u_sram/addr0[5]", "u_lane1.u_bank.u_sram/addr0[6]", "u_lane1.u_bank.u_sram/addr0[7]", "u_lane1.u_bank.u_sram/addr1[0]", "u_lane1.u_bank.u_sram/addr1[1]", "u_lane1.u_bank.u_sram/addr1[2]", "u_lane1.u_bank.u_sram/addr1[3]", "u_lane1.u_bank.u_sram/addr1[4]", "u_lane1.u_bank.u_sram/addr1[5]", "u_lane1.u_bank.u_sram/addr1[6]", "u_lane1.u_bank.u_sram/addr1[7]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.071 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.071 ns at placement and 0.076 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"
 
 [[timing.macro_pin]]
 name = ["u_lane2.u_bank.u_sram/addr0[0]", "u_lane2.u_bank.u_sram/addr0[1]", "u_lane2.u_bank.u_sram/addr0[2]", "u_lane2.u_bank.u_sram/addr0[3]", "u_lane2.u_bank.u_sram/addr0[4]", "u_lane2.u_bank.u_sram/addr0[5]", "u_lane2.u_bank.u_sram/addr0[6]", "u_lane2.u_bank.u_sram/addr0[7]", "u_lane2.u_bank.u_sram/addr1[0]", "u_lane2.u_bank.u_sram/addr1[1]", "u_lane2.u_bank.u_sram/addr1[2]", "u_lane2.u_bank.u_sram/addr1[3]", "u_lane2.u_bank.u_sram/addr1[4]", "u_lane2.u_bank.u_sram/addr1[5]", "u_lane2.u_bank.u_sram/addr1[6]", "u_lane2.u_bank.u_sram/addr1[7]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.074 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.074 ns at placement and 0.082 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"
 
 [[timing.macro_pin]]
 name = ["u_lane3.u_bank.u_sram/addr0[0]", "u_lane3.u_bank.u_sram/addr0[1]", "u_lane3.u_bank.u_sram/addr0[2]", "u_lane3.u_bank.u_sram/addr0[3]", "u_lane3.u_bank.u_sram/addr0[4]", "u_lane3.u_bank.u_sram/addr0[5]", "u_lane3.u_bank.u_sram/addr0[6]", "u_lane3.u_bank.u_sram/addr0[7]", "u_lane3.u_bank.u_sram/addr1[0]", "u_lane3.u_bank.u_sram/addr1[1]", "u_lane3.u_bank.u_sram/addr1[2]", "u_lane3.u_bank.u_sram/addr1[3]", "u_lane3.u_bank.u_sram/addr1[4]", "u_lane3.u_bank.u_sram/addr1[5]", "u_lane3.u_bank.u_sram/addr1[6]", "u_lane3.u_bank.u_sram/addr1[7]"]
-reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.076 ns at placement (scripts/sram_pins.tcl)"
+reason = "no cell meets the view's 0.04 ns at the slow corner (buf_8 gives 0.029 ns unloaded); driven at the pin, worst 0.076 ns at placement and 0.078 ns on the final layout of the clean run at 1dc272b (scripts/sram_pins.tcl)"

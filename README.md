@@ -8,58 +8,59 @@ Assisi-HTD is the hyperspectral target and anomaly detector of the payload proce
 
 RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between the product, the alignment and the sum"). From there on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
 
-The first full pass took the frozen RTL through scan stitching, the clock trees, routing and the GDS, and ran the sign-off on it. It is not signed off: global routing still overflows, so the routed database is not clean, and every miss stands in `signoff/pending`.
+The first full pass took the frozen RTL through scan stitching, the clock trees, routing and the GDS, and ran the sign-off on it. `make signoff` has since run from a clean checkout of commit 1dc272b to its verdict, SIGNOFF FAIL: global routing still overflows, so the routed database is not clean, and every miss stands in `signoff/pending`. The only check that failed outside the pending list was `record`, whose file still held the first pass, and its figures were then renewed from this run (`runs/signoff-clean-run.rst`).
 
-The figures of the first full pass come from one checkout at the frozen RTL: synthesis to the clock tree by make at commit 2042712, then `flow/route.tcl` with ten rip-up rounds, two antenna rounds and two detailed-routing passes (`DROUTE_END_ITER=1`), and at commit 9876a80 `flow/finish.tcl`, `flow/views.tcl` for each corner, the own checks and `signoff run signoff/htd.toml --record`. Since its clock tree stage ran, the flow changed only by moving shared tracing procedures into `flow/trace.tcl` (seen to give the same chains and SRAM flops), by freezing the outline at the measured C (the same outline) and by routing defaults that equal the run's settings. `make signoff` from a clean checkout has not been run yet.
+Every figure below comes from that clean run at 1dc272b unless its row names another run. Since then, only run records and the figures in `signoff/htd.toml` reasons, `signoff/pending` and `runs/signoff.csv` have changed. Three flow changes were tried after it and are not in the flow: a clock tree with tiles and its own trunk, which meets the clock budget at the tree stage (`runs/cts-tiles-trunk.rst`), a synthesis that keeps the registers the rtl check cannot pair (`runs/synth-held-registers.rst`), and Sklansky carry trees (`runs/synth-adder-choice.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Pixel time | at most 270 cycles | 270 cycles | bench run `workload` (`FIGURE cycles_per_pixel`) |
 | Turnaround | at most 14 cycles | 14 cycles | bench run `workload` (`FIGURE turnaround_cycles`) |
 | Pixel rate | at least 256,000 pixels/s | 277,785 pixels/s at 13.333 ns | from the two figures above |
-| Bench | every run passes | 12 of 12 runs pass, 22.1 s of simulation | sign-off function checks at 2042712 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches, no exclusions | sign-off function checks at 2042712 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% | sign-off function checks at 2042712 |
-| Cells | at most 1.5 times the planned 86,000 | 130,520 cells, size check passes | `make synth`, sign-off size check at 2042712 |
-| Utilization | 44% | 43.92%, C = 892,079 um2 | `make utilization` at 2042712 |
-| Outline at 44%, 1.5:1 | | core 2,213.52 x 1,476.96 um, die 2,233.76 x 1,498.72 um | `make floorplan` at 2042712 |
-| Strip for 48% | about 3% of the width | 116.92 um, 5.3% of the width; the FIFO row fits the strip revision with 164 um to spare in each gap | `make floorplan` at 2042712 |
-| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed -0.076 ns (TNS -0.153 ns); after the tree 0.000 ns | `make place`, `make cts` at 2042712 |
-| Density at global placement | no tile above 60% | 63.0%, 5 of 252 tiles over | `make density` at 2042712 |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow (the specification's budget) | core_clk skew 1.099 ns, insertion 4.966 ns on the final layout | `make clock-skew-final` on the first full pass |
-| Global-route overflow | none | 28,656 before the tree, 32,986 after it | `runs/groute-fifo-variants.rst`, `make route` at 2042712 |
-| Routing | no marker, no open or short | 270,416 router markers after two passes; 46,768 in sign-off's check | first full pass (`runs/route-first-pass.rst`) |
-| Antennas | none | 224 nets | first full pass, sign-off antenna check |
-| Setup, func, slow corner, extracted | WNS 0 | -2.178 ns, 276 endpoints | first full pass, sign-off slack check |
-| Hold, every corner, extracted | 0 | -1.088 ns at slow, -0.404 ns at fast | first full pass, sign-off slack check |
-| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | first full pass, sign-off gatesim check |
-| Equivalence, final against synthesis | proved | passes | first full pass, sign-off equiv check |
-| Crossings | listed and of the listed structure | 9 of 9 items | first full pass, sign-off crossings check |
-| IR drop | 3% per rail, SRAMs at 6 mW | passes | first full pass, sign-off ir check |
-| Scan shift on the final netlist | every chain shifts | 8 of 8 chains | `make scan-sim-final` on the first full pass |
-| Scan shift | every chain shifts | 8 of 8 chains on the placed netlist | `make scan-sim` at 2042712 |
-| Four-state reset | no unknown control output | passes | `make four-state` at 2042712 |
-| Power | | 155.8 mW on the workload at 13.333 ns | first full pass, sign-off power check |
-| DRC | the kit's deck finds nothing | 19 rules fail, 28,869 markers of met1 spacing | first full pass, sign-off drc check |
-| LVS | every pin and port on its net | 4,783 shorts, and wires at the SRAMs' inner met1 | first full pass, sign-off lvs check |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, 8 fail (rtl, routing, antenna, drc, lvs, slack, clocks, electrical), each now a row in `signoff/pending` | `signoff run signoff/htd.toml --record` on the first full pass, figures in `runs/signoff.csv` |
+| Bench | every run passes | 12 of 12 runs pass, 18.8 s of simulation | sign-off bench check |
+| Coverage | 90% of lines and branches | 99.26% of lines, 98.54% of branches, no exclusions | sign-off coverage check |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0% | sign-off mutants check |
+| Cells | at most 1.5 times the planned 86,000 | 130,514 cells (126,063 logic cells), size check passes | sign-off size check |
+| Utilization | 44% | 43.92%, C = 892,079 um2 | `make utilization` |
+| Outline at 44%, 1.5:1 | | core 2,213.52 x 1,476.96 um, die 2,233.76 x 1,498.72 um | `make floorplan`, sign-off placement check |
+| Strip for 48% | about 3% of the width | 116.92 um, 5.3% of the width; the FIFO row fits the strip revision with 164 um to spare in each gap | `make utilization`, `make floorplan` at 2042712 |
+| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed -0.014 ns (TNS -0.014 ns); after the tree 0.000 ns | `make place`, `make cts` |
+| Density at global placement | no tile above 60% | 58.3%, 0 of 252 tiles over | `make density` |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow (the specification's budget) | core_clk skew 0.831 ns, insertion 4.734 ns on the final layout | `make clock-skew-final` |
+| SRAM address pins | driven at the pin, misses listed with their slew | 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final` |
+| Global-route overflow | none | 15,616 before the tree, 18,946 after it | `runs/floorplan-strip-open.rst`, `make route` |
+| Routing | no marker, no open or short | 219,733 router markers after two passes; 49,335 in sign-off's check, no open net | `make route`, sign-off routing check |
+| Antennas | none | 177 nets | sign-off antenna check |
+| Setup, func, slow corner, extracted | WNS 0 | -2.267 ns, 375 endpoints | sign-off slack check |
+| Hold, every corner, extracted | 0 | -0.640 ns at slow, -0.434 ns at typical, -0.297 ns at fast | sign-off slack check |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns | 1,032 ps (21 pins over); port registers up to 0.619 ns after the mean | sign-off clocks check |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | sign-off gatesim check |
+| Equivalence, final against synthesis | proved | passes | sign-off equiv check |
+| Crossings | listed and of the listed structure | 9 of 9 items | sign-off crossings check |
+| IR drop | 3% per rail, SRAMs at 6 mW | 0.048% on VDD, 0.045% on VSS (estimate) | sign-off ir check |
+| Scan shift on the final netlist | every chain shifts | 8 of 8 chains | `make scan-sim-final` |
+| Four-state reset | no unknown control output | passes | `make four-state` |
+| Power | | 153.8 mW on the workload at 13.333 ns (estimate) | sign-off power check |
+| DRC | the kit's deck finds nothing | 20 rules fail, 36,757 markers, 22,093 of them met1 spacing | sign-off drc check |
+| LVS | every pin and port on its net | 4,884 shorts, and 7,996 places where a wire touches an SRAM's inner met1 | sign-off lvs check |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, routing, antenna, drc, lvs, slack, clocks and electrical are open in `signoff/pending`; record failed and was renewed | `make signoff` |
 
 The cell count is well above the requirements' estimate of 36,000 because the revised number formats need exact wide accumulators in every lane and a scalar float engine in pass control and detect. At four lanes the design is already above the estimate, so five lanes were not built. The strip is wider than the planned 3% for the same reason.
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL and its freeze, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis, scan replacement and stitching, the floorplan and power grid, placement, the clock trees, routing, the GDS and the hand-off views, and the project's own checks.
+Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL and its freeze, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis, scan replacement and stitching, the floorplan and power grid, placement, the clock trees, routing, the GDS and the hand-off views, and the project's own checks.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 
-- Global routing after the clock tree overflows by 32,986, mostly over bank 0, where logic on both sides of the SRAM is joined straight across it, and in the band above the FIFO RAM (`groute_overflow`, `runs/groute-after-tree.rst`). The detailed router was therefore bounded, and the routed database is far from clean (see the sign-off rows below).
-- Density after global placement reaches 63.0% in 5 of 252 tiles (`density_map`), and 8 logic cells are legalized into SRAM channels (`check_floorplan/channels`). The placer holds every free tile at 60%, because at 44% the channels and the east column leave the cells 59.7% of the placeable area (`runs/place-density-target.rst`). Meeting the target needs more placeable area, which changes the floorplan of the plan.
-- The clock tree misses its budget: core_clk skew 1.094 ns and insertion delay 4.943 ns at the slow corner against 0.4 and 4.0 ns (`clock_skew`, `runs/cts-first-tree.rst`). Every SRAM clock pin is within 0.20 ns of its flops.
-- The SRAM address, mask and select pins are not yet driven by cells placed at the pins, and are not listed under `[[timing.macro_pin]]` with measured slews.
+- Global routing overflows by 15,616 before the clock tree and 18,946 after it (`groute_overflow`). About half of it lies in the arrays' band, where the 32-way column selects of the sample, product and target arrays need more wires than the tracks give, and most of the rest beside the north banks. The detailed router was bounded at two passes, and the routed database is far from clean (the sign-off rows below). The next step is a structure of the arrays with less wiring, an RTL change that the routing records call for.
+- 13 mean tracker registers are legalized into the FIFO RAM's channel (`check_floorplan/channels`).
+- The clock tree misses its budget: core_clk skew 0.831 ns and insertion delay 4.734 ns at the slow corner on the final layout, against 0.4 and 4.0 ns (`clock_skew`). The tree builder gives each clock gate one tree over flops spread across up to 2 mm. A tree with tiles and its own trunk met the budget at the tree stage (0.336 and 3.945 ns, `runs/cts-tiles-trunk.rst`), but nothing after the tree has been run on it, so it is not in the flow yet. Every SRAM clock pin is within 0.15 ns of its flops.
+- The rtl check cannot pair 777 registers that synthesis merged, narrowed, tied off, renamed or recoded on their undefined power-up value (`htd:rtl`). Holding those registers out of synthesis passes the check (`runs/synth-held-registers.rst`), but changes the cell area at which the outline was frozen, so it waits for a decision on the outline.
+- The sign-off rows of the clean run: routing (49,335 markers), antennas (177 nets), DRC (20 rules, 36,757 markers; about 1,900 met3 spacing markers sit on the via stacks of the met4 straps), LVS (4,884 shorts, and 7,996 places where a signal wire touches an SRAM's inner met1, cause not found yet), slack (setup -2.267 ns, hold -0.640 ns), electrical (16,437 pins over the slew limit at the slow corner) and clocks (result register flops up to 0.619 ns after the mean arrival, 21 clock pins over 150 ps of slew).
 - `model/check_model.py` fails one of its 20 checks: after a 3,000-count step in every band, Q can go indefinite without ``FAULT`` (`model_startup_step`). The interface document states this as a limit of the 16-bit rounding that the requirements ask for.
 - The mutant in detect's nu exponent hold survived at an earlier RTL and is not proven equivalent (`mutant_survivor_109`). The frozen RTL's sample has three survivors, all shown equivalent in `runs/bench-mutants.rst`.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
-- The sign-off rows of the first full pass: routing (46,768 markers), antennas (224 nets), DRC (19 rules; many markers sit on the via stacks of the VSS met4 strap at x 1,108.5 um and on its line over bank 0, cause not analysed yet), LVS (4,783 shorts, and signal wires at the SRAMs' inner met1, whose cause is not found yet), slack (setup -2.178 ns, hold -1.088 ns), electrical (17,375 pins over the slew limit at the slow corner), clocks (one port register 0.508 ns from the mean arrival, 36 clock pins over 150 ps of slew) and rtl (778 registers not proved, 777 of them without a partner after synthesis renamed or merged them; equiv passes).
 - The model's own checks run outside CI (`make model`, about 4 minutes).
 
 ## Using it
@@ -70,7 +71,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization, four-state, scan shift and SRAM pin checks, and closes with a count of passed and failed steps. It takes about 30 minutes.
 
-`make signoff` builds everything from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` in full, and then the project's own checks on the final layout. It takes several hours.
+`make signoff` builds everything from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` in full, and then the project's own checks on the final layout. From a clean checkout with 8 threads it took 2 h 52 min, 75 minutes of them in detailed routing and 48 in the sign-off run.
 
 | Target | What it does |
 |---|---|
