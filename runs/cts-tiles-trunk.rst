@@ -176,6 +176,22 @@ Both columns on the same placement, each from its own run of the stage and of ``
      - 308 s, 3
      - 1,063 s, 3
 
+Second placement
+----------------
+
+The same stage ran on the placement of the held-register trial (``runs/synth-held-registers.rst``, the same floorplan, 35 more registers), with 8 threads in 931 s. The skew stays within the budget, but the insertion delay does not:
+
+.. code-block:: text
+
+   tree means 2.280 to 4.492 ns before balancing, the latest:
+   round 3: 10 buffers added or removed, tree means 4.179 to 4.395 ns
+   tree means 4.204 to 4.377 ns after sizing, 471 delay buffers
+   core_clk slow  insertion 4.484 ns at mat_index\[0\]$_DFF_PN0_/CLK
+   core_clk slow  skew      0.290 ns, earliest 4.194 ns at reseed_sum\[55\]$_DFFE_PP_/CLK
+   FAIL  core_clk insertion delay at slow is 4.484 ns, over 4.00 ns
+
+The latest tree there starts 0.67 ns later than on the first placement (4.492 against 3.826 ns before balancing), and balancing lifts every other tree to it, so the insertion delay follows the slowest tile. Setup after the stage's repair was -0.072 ns (TNS -0.188 ns) with 58 hold buffers. A tree that meets the insertion budget on every placement needs a faster path to the slowest tile, not only balancing, and this is why the stage is not adopted as it stands.
+
 Open
 ----
 
