@@ -45,6 +45,8 @@ Every figure below comes from that clean run at 1dc272b unless its row names ano
 | LVS | every pin and port on its net | 4,884 shorts, and 7,996 places where a wire touches an SRAM's inner met1 | sign-off lvs check |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, routing, antenna, drc, lvs, slack, clocks and electrical are open in `signoff/pending`; record failed and was renewed | `make signoff` |
 
+Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
+
 The cell count is well above the requirements' estimate of 36,000 because the revised number formats need exact wide accumulators in every lane and a scalar float engine in pass control and detect. At four lanes the design is already above the estimate, so five lanes were not built. The strip is wider than the planned 3% for the same reason.
 
 ## Closed and open
