@@ -192,6 +192,8 @@ The same stage ran on the placement of the held-register trial (``runs/synth-hel
 
 The latest tree there starts 0.67 ns later than on the first placement (4.492 against 3.826 ns before balancing), and balancing lifts every other tree to it, so the insertion delay follows the slowest tile. Setup after the stage's repair was -0.072 ns (TNS -0.188 ns) with 58 hold buffers. A tree that meets the insertion budget on every placement needs a faster path to the slowest tile, not only balancing, and this is why the stage is not adopted as it stands.
 
+That database was also routed with the flow's route stage on 8 threads. Global routing after the tree overflowed by 22,391 (18,946 in the clean run) and the detailed router's pass 0 left 271,532 markers (220,798 in the clean run). The run was stopped there. It changed the netlist and the tree at once, so it does not tell which of the two costs the routes, and one placement cannot tell either from the router's run-to-run spread.
+
 Open
 ----
 
