@@ -37,7 +37,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute cts route eco final views check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts grt route eco final views check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -92,7 +92,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/trace.tcl const
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl $(SETUP)
+# Global routing, antennas, legalization and fill are a stage of their own,
+# so that detailed routing restarts from its database.
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl $(SETUP)
+	$(call stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)
 	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
 
 # The ECO repairs timing, slews and loads on the extracted route, then

@@ -200,3 +200,62 @@ proc count_markers {report} {
   puts "router markers: $markers"
   return $markers
 }
+
+# Route globally with the flow's layers and adjustments
+# Signals take met1 to met4, and met5 is left to the power grid. The
+# adjustments reserve capacity for detailed routing; they are set here and
+# not before placement, because the placer reads them too and would inflate
+# every cell. When the router's extra rip-up rounds overrun an edge count
+# (GRT-0229), the route is rerun without them, so that the overflow is still
+# reported. Ten rounds, not the default fifty, bound the run time and keep
+# studies comparable: on the trial placement fifty rounds took 44 minutes and
+# left the overflow where none left it (77,089), and an overflowing route can
+# diverge with fifty (67,000 against 17,383 at ten).
+proc route_globally {report} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layer adjustment} $::layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  step "Route globally"
+  set congestion_iterations [setting GRT_CONGESTION_ITERATIONS 10]
+  if {[catch {global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+        -congestion_report_file $report} message]} {
+    puts "global_route stopped: $message"
+    step "Route globally without extra rounds"
+    global_route -allow_congestion -verbose -congestion_iterations 0 -congestion_report_file $report
+  }
+}
+
+# Sum the global router's overflow over the signal layers
+# It is read from the gcell grid that the router stores in the database, with
+# the layer adjustments in its capacity, as the router's own total counts it.
+# A database without a routed grid is an error, not a zero.
+proc grid_overflow {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no global route in the database"
+  }
+  set columns [llength [$grid getGridX]]
+  set lines [llength [$grid getGridY]]
+  set overflow 0
+  set usage_sum 0
+  foreach name [list met1 met2 met3 met4] {
+    set layer [$tech findLayer $name]
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $lines} {incr y} {
+        set capacity [$grid getCapacity $layer $x $y]
+        set usage [$grid getUsage $layer $x $y]
+        set usage_sum [expr {$usage_sum + $usage}]
+        if {$usage > $capacity} {
+          set overflow [expr {$overflow + int($usage - $capacity)}]
+        }
+      }
+    }
+  }
+  if {$usage_sum == 0} {
+    error "the database's gcell grid holds no routing usage"
+  }
+  return $overflow
+}

@@ -68,3 +68,6 @@ flow at b966887 on the base,global route before the tree (10 rounds),b966887,-1.
 strip revision with the flow at b966887,global route before the tree (10 rounds),b966887,-2.354,-199.6,not run,16211,not run,892410,groute-after-arrays.rst
 cloned gates and spoke trunk on this commit's placement,clock tree,fe1631e (flow b966887 placement),0.000,0.000,0.049,not run,not run,892410,cts-cloned-gates.rst
 cloned gates and spoke trunk on the strip revision's placement,clock tree,1913d4e (flow b966887 placement of htd_b),0.000,0.000,0.050,not run,not run,892410,cts-cloned-gates.rst
+constant tables padded by 2 sites,global route before the tree (10 rounds),b966887 flow with padding,-1.608,-161.1,not run,15436,not run,892410,place-table-padding.rst
+constant tables padded by 4 sites,global route before the tree (10 rounds),b966887 flow with padding,-26.329,-376.5,not run,29610,not run,892410,place-table-padding.rst
+strip revision with the tables padded by 2 sites,global route before the tree (10 rounds),b966887 flow with padding,-2.126,-202.9,not run,24658,not run,892410,place-table-padding.rst

@@ -35,9 +35,7 @@ if {$rows == 0 || $unplaced > 0} {
   exit 1
 }
 
-# Route with the flow's settings
-# The rounds default to ten, not to the global route stage's fifty, because
-# fifty rounds diverge on this design and the figures are compared at ten.
+# Route with the flow's settings, ten rounds unless GRT_CONGESTION_ITERATIONS
 if {$route} {
   read_sdc $sdc_func
 
@@ -48,19 +46,7 @@ if {$route} {
     set_propagated_clock [all_clocks]
   }
 
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set iterations [setting GRT_CONGESTION_ITERATIONS 10]
-  step "Route globally with $iterations rounds"
-  if {[catch {global_route -allow_congestion -verbose -congestion_iterations $iterations \
-        -congestion_report_file $out_dir/congestion.rpt} message]} {
-    puts "global_route stopped: $message"
-    step "Route globally without extra rounds"
-    global_route -allow_congestion -verbose -congestion_iterations 0 \
-      -congestion_report_file $out_dir/congestion.rpt
-  }
+  route_globally $out_dir/congestion.rpt
 }
 
 # Refuse a database without a global route

@@ -1,0 +1,68 @@
+# Global routing ahead of detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+step "Read the clock tree"
+load_stage $flow_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Stop on SRAM inputs without a gate area
+# The kit's own SRAM LEFs have none, and antenna repair would then pass over
+# every net into an SRAM.
+foreach sram $srams {
+  foreach mterm [[[ord::get_db] findMaster $sram] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+      error "$sram/[$mterm getName] has no antenna gate area: rebuild from the scan stage with the SRAM LEF copies"
+    }
+  }
+}
+
+route_globally $flow_dir/5_route_congestion.rpt
+
+# Protect gates on long nets
+# The SRAM inputs count here only through the gate areas of their LEF copies.
+step "Repair antennas"
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations [setting ANTENNA_ITERATIONS 2]
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin 30 -allow_congestion
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $diode_cell} {
+    incr diodes
+  }
+}
+puts "diodes in the design: $diodes"
+
+# Legalize the diodes and reroute what moved
+step "Legalize"
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_dir/5_route_congestion_legal.rpt
+check_placement -verbose
+puts "global route overflow after legalization: [grid_overflow]"
+
+# Fill the rows ahead of detailed routing
+# Decap cells placed after routing can land against wires, so every gap is
+# filled now. filler_placement ignores the tie cells' padding, and
+# check_placement would then fail on it, so the padding is cleared first.
+# In the kit's GDS a decap's npc joins the tie cell's lower npc and stays
+# 0.335 um from its upper one, over the 0.27 um of npc.2.
+step "Insert decap and filler cells"
+set_placement_padding -masters $tie_cell -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+global_connect
+check_placement -verbose
+
+step "Report timing at global route"
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+step "Write the global route"
+write_db $flow_dir/5_1_grt.odb
+

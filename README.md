@@ -82,13 +82,13 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 
 | Target | What it does |
 |---|---|
-| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, databases in `build/flow/` (1_synth.v to 6_final.odb) |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, databases in `build/flow/` (1_synth.v to 6_final.odb); `grt` is the global route, antenna repair and fill ahead of detailed routing (`5_1_grt.odb`) |
 | `make views` | hand-off views in `build/flow/views/`: the GDS, the abstract LEF, a timing model of each corner (one corner a session), the netlist, the SPEF of each corner and the SDC of each mode, with a manifest |
 | `make place REVISION=htd_b`, and every other stage and check | the strip revision in `build/flow_b/`, from the base's scan netlist, pins and scan chain order in `build/flow/` |
 | `make pin-compare` | compares the strip revision's final pins and SRAMs with the base's (`scripts/pin_compare.py`) |
 | `make groute` | global route of the placement before the tree, for floorplan studies |
 | `make congestion` | the global-route congestion map of a placement by layer, direction, area and unit, with a picture (`scripts/congestion_map.tcl`, `scripts/congestion_map.py`) |
-| `make route`, `make eco` | detailed routing, which stops while global routing overflows or setup misses by more than 5% of the period (`ROUTE_STUDY=1` routes anyway, two passes), and the ECO stage on the routed database |
+| `make route`, `make eco` | detailed routing, which stops while global routing overflows (the router's own gcell grid, stored in `5_1_grt.odb`) or setup misses by more than 5% of the period (`ROUTE_STUDY=1` routes anyway, two passes), and the ECO stage on the routed database |
 | `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 |
 | `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
