@@ -23,8 +23,8 @@ set placement_options [list -density $place_density -overflow $place_overflow -d
 if {$place_timing_driven} {
   lappend placement_options -timing_driven
 }
-# Hold the routability mode to the target density
-# Left alone, it raised the target from 0.58 to 0.62 to make room for the
+# Hold the routability mode to the density map's limit
+# Left alone, it raised the target from 0.58 to 0.73 to make room for the
 # cells that it inflated, and 46 tiles of the density map went over 60%.
 if {$place_routability_driven} {
   lappend placement_options -routability_driven -routability_max_density $place_routability_max_density

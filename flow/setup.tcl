@@ -100,22 +100,32 @@ set result_width 25.0
 # Power grid
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch 27.14
+# The met4 straps stand at five times the first pitch of 27.14 um. Each strap
+# pair, with the via stacks that join it to every rail, takes met2 and met3
+# tracks as well as met4, and at 27.14 um the grid cost global routing 6.7%
+# of its capacity and most of its overflow (runs/pdn-strap-pitch.rst). The
+# drop along a met1 rail to the nearest strap stays in the microvolts. An odd
+# multiple of 27.14 um keeps every via stack's met2 pad clear of the met2
+# tracks with the VSS shift of pdn.tcl.
+set strap4_pitch [setting STRAP4_PITCH 135.7]
 set strap5_width 1.6
 set strap5_pitch 27.2
 
 # Placement
 # The part of the strip beside the band is open to logic, which leaves room
 # for a target under the floorplan's 60% limit.
-# The routability mode is on, held to the target density. On the netlist
-# with the arrays' rotating columns, plain placement diverged in its last
-# iterations (global-route overflow 100,810) where this mode gave 6,714.
+# The routability mode is on, and may raise the target density to 0.60, the
+# density map's limit, to make room for the cells that it inflates where
+# routing is congested. On the netlist with the arrays' rotating columns,
+# plain placement diverged in its last iterations (global-route overflow
+# 100,810) where this mode gave 6,714. Held to 0.58 it could inflate nothing
+# on the base, whose band fills 57% of its free area.
 # Timing-driven placement stalls in its virtual repair of scan_en.
 set place_density [setting PLACE_DENSITY 0.58]
 set place_overflow [setting PLACE_OVERFLOW 0.1]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
 set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 1]
-set place_routability_max_density [setting PLACE_ROUTABILITY_MAX_DENSITY $place_density]
+set place_routability_max_density [setting PLACE_ROUTABILITY_MAX_DENSITY 0.60]
 
 # Routing
 set signal_layers met1-met4
