@@ -178,7 +178,7 @@ Power grid
    * - met1
      - rails on every row, 0.48 um
    * - met4
-     - vertical straps 1.6 um wide at 27.14 um pitch, stopped 2 um short of each SRAM; each VSS strap lies 0.23 um east of the midpoint between its VDD neighbours, so that every via stack's met2 pad clears the met2 tracks by 0.31 um
+     - vertical straps 1.6 um wide, a VDD and a VSS strap in every 135.7 um (five times 27.14 um, ``runs/pdn-strap-pitch.rst``), stopped 2 um short of each SRAM; each VSS strap lies 0.23 um off the midpoint between its VDD neighbours, so that every via stack's met2 pad clears the met2 tracks by 0.31 um
    * - met1 to met4 stacks
      - via, via2 and via3 at every crossing of a rail and a met4 strap; via2 and via3 sit on the met3 track 0.34 um below the rail centre, so that the 0.33 um met3 pad takes one met3 track instead of two
    * - met5

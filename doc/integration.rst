@@ -174,7 +174,7 @@ The block has one supply pair, ``VDD`` (1.8 V nominal) and ``VSS``. The cells, t
      - 38.08 + 27.2 n, n = 0 to 53
      - the same
 
-``VDD`` also has three short met5 pieces at y 18.70 um below the south SRAMs (x 117.88 to 336.60, 877.80 to 1,395.06 and 1,556.30 to 2,073.56 um). The strap heights are the same in both revisions, and only their east ends move with the east edge. Inside the block, met4 straps at 27.14 um pitch join the met5 straps to the met1 rails, and each SRAM's met4 ring is joined to the met5 straps that cross it. The LEF abstract lists every met5 shape of each pin.
+``VDD`` also has three short met5 pieces at y 18.70 um below the south SRAMs (x 117.88 to 336.60, 877.80 to 1,395.06 and 1,556.30 to 2,073.56 um). The strap heights are the same in both revisions, and only their east ends move with the east edge. Inside the block, met4 straps at 135.7 um pitch join the met5 straps to the met1 rails, and each SRAM's met4 ring is joined to the met5 straps that cross it. The LEF abstract lists every met5 shape of each pin.
 
 You must connect every strap at its west end, its east end or both, on met5 at the strap's own height and width, since met5 is the top layer and nothing can reach the straps from above. Note that the straps end 10.12 um inside the die edge, within the abstract's met5 obstruction, so your power router must be allowed to reach a pin shape through the obstruction over that distance. The block's static IR drop is held to 3% of the supply per rail, from the ends of its met5 straps to every cell and SRAM, with each SRAM taken at 6 mW. That is the block's share of the drop. Your grid's drop from the chip's supply to the strap ends adds to it, so your own budget must leave the block its 3%. The last full sign-off run measured 0.048% on ``VDD`` and 0.045% on ``VSS`` in the base (clean run at commit 1dc272b, an estimate, since the SRAMs have only typical views). The strip revision's drop has not been measured yet.
 

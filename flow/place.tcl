@@ -34,15 +34,17 @@ write_db $flow_dir/3_gplace.odb
 
 # Place the result register at its pins
 # Each flop that drives a result port goes against the core's east edge
-# beside its pin, and the gate in front of its D input west of two flop
-# widths. A row holds two pins, so legalization moves one flop of each pair
-# by a flop's width. Placed 20 um in, some flops ended 50 um from the edge.
-# Bits that are tied off are skipped.
+# beside its pin, and the gate in front of its D input west of the flops of
+# its row. A row can hold two pins, so the flops of a row stand side by side
+# from the edge and their gates west of them. Stacked on one spot, one flop of
+# a pair was legalized 53 um from its pin. Bits that are tied off are skipped.
 step "Place the result register"
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_x1 [[$block getCoreArea] xMax]
-set moved 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [[$block getCoreArea] yMin]
+set result_flops {}
 foreach bterm [$block getBTerms] {
   if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
   set driver [[$bterm getNet] getFirstOutput]
@@ -56,15 +58,26 @@ foreach bterm [$block getBTerms] {
   if {$flop eq "NULL" || ![string match *__sdf* [[$flop getMaster] getName]]} {
     error "result port [$bterm getName] is not driven by a flop"
   }
-  set pin_y [[$bterm getBBox] yMin]
-  set flop_width [[$flop getMaster] getWidth]
-  set x [expr {$core_x1 - $flop_width}]
-  $flop setLocation $x $pin_y
+  set row [expr {([[$bterm getBBox] yMin] - $core_y0) / $row_height}]
+  lappend result_flops [list $row $flop]
+}
+array set row_x {}
+set moved 0
+foreach pair [lsort -integer -index 0 $result_flops] {
+  lassign $pair row flop
+  if {![info exists row_x($row)]} {
+    set row_x($row) $core_x1
+  }
+  set row_x($row) [expr {$row_x($row) - [[$flop getMaster] getWidth]}]
+  $flop setLocation $row_x($row) [expr {$core_y0 + $row * $row_height}]
   incr moved
+}
+foreach pair [lsort -integer -index 0 $result_flops] {
+  lassign $pair row flop
   set feeder [[[$flop findITerm D] getNet] getFirstOutput]
   if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isBlock]} {
-    set feeder_width [[[$feeder getInst] getMaster] getWidth]
-    [$feeder getInst] setLocation [expr {$core_x1 - 2 * $flop_width - $feeder_width}] $pin_y
+    set row_x($row) [expr {$row_x($row) - [[[$feeder getInst] getMaster] getWidth]}]
+    [$feeder getInst] setLocation $row_x($row) [expr {$core_y0 + $row * $row_height}]
     incr moved
   }
 }

@@ -117,14 +117,16 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 puts "(percent of each tile's area outside the SRAMs; ## is SRAM, * is over the limit)"
 puts [format "highest %.1f%% at %s, %d of %d tiles over %.0f%%" [expr {100 * $worst}] $worst_tile $over $judged [expr {100 * $limit}]]
 # Read an open item of this check
-# A row of signoff/pending keyed density_map lets a miss stay open with its
-# reason, and such a row with nothing over the limit is an error.
+# A row of signoff/pending keyed density_map (density_map_b for the strip
+# revision) lets a miss stay open with its reason, and such a row with
+# nothing over the limit is an error.
+set pending_key [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "htd_b" ? "density_map_b" : "density_map"}]
 set pending_reason ""
 set pending_file [file join [file dirname [info script]] .. signoff pending]
 if {[file exists $pending_file]} {
   set in [open $pending_file]
   while {[gets $in line] >= 0} {
-    regexp {^density_map\s+(.*)$} $line -> pending_reason
+    regexp "^$pending_key\\s+(.*)\$" $line -> pending_reason
   }
   close $in
 }
@@ -138,7 +140,7 @@ if {$over > 0} {
   exit 1
 }
 if {$pending_reason ne ""} {
-  puts "FAIL: region density passes, so remove density_map from signoff/pending"
+  puts "FAIL: region density passes, so remove $pending_key from signoff/pending"
   exit 1
 }
 puts "PASS: region density"
