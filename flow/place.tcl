@@ -34,54 +34,61 @@ write_db $flow_dir/3_gplace.odb
 
 # Place the result register at its pins
 # Each flop that drives a result port goes against the core's east edge
-# beside its pin, and the gate in front of its D input west of the flops of
-# its row. A row can hold two pins, so the flops of a row stand side by side
-# from the edge and their gates west of them. Stacked on one spot, one flop of
-# a pair was legalized 53 um from its pin. Bits that are tied off are skipped.
+# beside its pin, behind the port buffers between it and the pin, and the gate
+# in front of its D input west of the flops of its row. A row holds two pins,
+# so the cells of a row stand side by side from the edge: buffers, flops,
+# gates. Stacked on one spot, one flop of a pair was legalized 53 um from its
+# pin. The column is laid out before the chains are stitched and again once
+# the ports are buffered. Bits that are tied off are skipped.
+proc place_result_column {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set columns {}
+  foreach bterm [$block getBTerms] {
+    if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set flop [$driver getInst]
+    set buffers {}
+    while {[regexp {__(buf|clkbuf)_} [[$flop getMaster] getName]]} {
+      lappend buffers $flop
+      set flop [[[$flop findITerm A] getNet] getFirstOutput]
+      set flop [expr {$flop eq "NULL" ? "NULL" : [$flop getInst]}]
+    }
+    if {$flop ne "NULL" && [string match *__conb* [[$flop getMaster] getName]]} continue
+    if {$flop eq "NULL" || ![string match *__sdf* [[$flop getMaster] getName]]} {
+      error "result port [$bterm getName] is not driven by a flop"
+    }
+    set feeders {}
+    set feeder [[[$flop findITerm D] getNet] getFirstOutput]
+    if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isBlock]} {
+      lappend feeders [$feeder getInst]
+    }
+    set row [expr {([[$bterm getBBox] yMin] - [$core yMin]) / $row_height}]
+    lappend columns [list $row $buffers [list $flop] $feeders]
+  }
+  array set row_x {}
+  set moved 0
+  foreach kind {1 2 3} {
+    foreach column [lsort -integer -index 0 $columns] {
+      set row [lindex $column 0]
+      if {![info exists row_x($row)]} {
+        set row_x($row) [$core xMax]
+      }
+      foreach inst [lindex $column $kind] {
+        set row_x($row) [expr {$row_x($row) - [[$inst getMaster] getWidth]}]
+        $inst setLocation $row_x($row) [expr {[$core yMin] + $row * $row_height}]
+        incr moved
+      }
+    }
+  }
+  puts "placed $moved result cells at their pins"
+}
 step "Place the result register"
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set core_x1 [[$block getCoreArea] xMax]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_y0 [[$block getCoreArea] yMin]
-set result_flops {}
-foreach bterm [$block getBTerms] {
-  if {![string match res_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set flop [$driver getInst]
-  while {[regexp {__(buf|clkbuf)_} [[$flop getMaster] getName]]} {
-    set flop [[[$flop findITerm A] getNet] getFirstOutput]
-    set flop [expr {$flop eq "NULL" ? "NULL" : [$flop getInst]}]
-  }
-  if {$flop ne "NULL" && [string match *__conb* [[$flop getMaster] getName]]} continue
-  if {$flop eq "NULL" || ![string match *__sdf* [[$flop getMaster] getName]]} {
-    error "result port [$bterm getName] is not driven by a flop"
-  }
-  set row [expr {([[$bterm getBBox] yMin] - $core_y0) / $row_height}]
-  lappend result_flops [list $row $flop]
-}
-array set row_x {}
-set moved 0
-foreach pair [lsort -integer -index 0 $result_flops] {
-  lassign $pair row flop
-  if {![info exists row_x($row)]} {
-    set row_x($row) $core_x1
-  }
-  set row_x($row) [expr {$row_x($row) - [[$flop getMaster] getWidth]}]
-  $flop setLocation $row_x($row) [expr {$core_y0 + $row * $row_height}]
-  incr moved
-}
-foreach pair [lsort -integer -index 0 $result_flops] {
-  lassign $pair row flop
-  set feeder [[[$flop findITerm D] getNet] getFirstOutput]
-  if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isBlock]} {
-    set row_x($row) [expr {$row_x($row) - [[[$feeder getInst] getMaster] getWidth]}]
-    [$feeder getInst] setLocation $row_x($row) [expr {$core_y0 + $row * $row_height}]
-    incr moved
-  }
-}
-puts "placed $moved result cells at their pins"
+place_result_column
 
 # Stitch the scan chains in placement order
 # Chains are stitched once the result register sits at its pins, so that they
@@ -135,6 +142,7 @@ puts "scan_en trunk: [cluster_buffers scan_en sky130_fd_sc_hd__buf_8 500] buffer
 
 step "Buffer the ports"
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+place_result_column
 
 # Drive the SRAM address, mask and select pins at the pins
 # Each switching pin gets its own buffer in the channel, 4 um out from the

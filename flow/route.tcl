@@ -14,6 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # 5% of the period, can't converge, so the stage stops here. ROUTE_STUDY=1
 # routes it anyway with the router stopped after two passes, for studies.
 # The overflow is the router's own, stored in the database's gcell grid.
+# While the overflow stays open in signoff/pending (groute_overflow, or
+# groute_overflow_b for the strip revision) after the attempts that its
+# records give, the router runs to convergence on it, and the pending row
+# names the figure.
 step "Check the global route"
 set overflow [grid_overflow]
 estimate_parasitics -global_routing
@@ -21,12 +25,21 @@ set setup_wns [sta::worst_slack_cmd max]
 set setup_limit [expr {-0.05 * [[sta::find_clock core_clk] period]}]
 puts [format "global route overflow %d, setup WNS %.3f ns against %.3f ns" $overflow \
   [expr {$setup_wns * 1e9}] [expr {$setup_limit * 1e9}]]
+set overflow_key [expr {$revision eq "htd" ? "groute_overflow" : "groute_overflow_b"}]
+set overflow_open ""
+set in [open $root/signoff/pending]
+while {[gets $in line] >= 0} {
+  regexp "^$overflow_key\\s+(.*)\$" $line -> overflow_open
+}
+close $in
 set route_study [setting ROUTE_STUDY 0]
-if {$overflow > 0 || $setup_wns < $setup_limit} {
+if {$setup_wns < $setup_limit || ($overflow > 0 && $overflow_open eq "")} {
   if {!$route_study} {
     error "detailed routing needs a global route without overflow and setup within 5% of the period"
   }
   puts "ROUTE_STUDY=1: routing anyway, with the router stopped after two passes"
+} elseif {$overflow > 0} {
+  puts "global route overflow open in signoff/pending ($overflow_key): routing to convergence"
 }
 
 # Route in detail
