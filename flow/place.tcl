@@ -33,13 +33,15 @@ global_placement {*}$placement_options
 write_db $flow_dir/3_gplace.odb
 
 # Place the result register at its pins
-# Each flop that drives a result port goes against the core's east edge
-# beside its pin, behind the port buffers between it and the pin, and the gate
-# in front of its D input west of the flops of its row. A row holds two pins,
-# so the cells of a row stand side by side from the edge: buffers, flops,
-# gates. Stacked on one spot, one flop of a pair was legalized 53 um from its
-# pin. The column is laid out before the chains are stitched and again once
-# the ports are buffered. Bits that are tied off are skipped.
+# Each flop that drives a result port goes against the core's east edge, with
+# the port buffers between it and its pin east of it and the gate in front of
+# its D input west of it. The pins stand two to a row, and a flop, its buffer
+# and its gate take about 17 um of the column's 25, so each flop gets a row of
+# its own: the flops keep the pins' order in consecutive rows centred on the
+# pins, at most 44 um above or below their pin. Two flops to a row, with
+# their cells, took 33 um, and legalization left up to six flops more than
+# 40 um from the edge. The column is laid out before the chains are stitched
+# and again once the ports are buffered. Bits that are tied off are skipped.
 proc place_result_column {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -65,14 +67,20 @@ proc place_result_column {} {
     if {$feeder ne "NULL" && ![[[$feeder getInst] getMaster] isBlock]} {
       lappend feeders [$feeder getInst]
     }
-    set row [expr {([[$bterm getBBox] yMin] - [$core yMin]) / $row_height}]
-    lappend columns [list $row $buffers [list $flop] $feeders]
+    lappend columns [list [[$bterm getBBox] yMin] $buffers [list $flop] $feeders]
   }
+  set columns [lsort -integer -index 0 $columns]
+  set sum 0.0
+  foreach column $columns {
+    set sum [expr {$sum + double([lindex $column 0] - [$core yMin]) / $row_height}]
+  }
+  set first_row [expr {round($sum / [llength $columns] - [llength $columns] / 2.0)}]
   array set row_x {}
   set moved 0
   foreach kind {1 2 3} {
-    foreach column [lsort -integer -index 0 $columns] {
-      set row [lindex $column 0]
+    set row $first_row
+    foreach column $columns {
+      incr row
       if {![info exists row_x($row)]} {
         set row_x($row) [$core xMax]
       }
