@@ -21,6 +21,23 @@ foreach sram $srams {
 
 route_globally $flow_dir/5_route_congestion.rpt
 
+# Repair setup on the global route's parasitics
+# The placement and tree stages repair on placement estimates, and the global
+# route's detours took the base's slack at b966887's flow from 0.000 to
+# -2.263 ns (den_raw to the constant tables' register, and the shared
+# multiplier of pass control), over the route stage's limit of 5% of the
+# period. The repaired cells are legalized and their nets routed again.
+step "Repair setup at global route"
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_wns -digits 3
+repair_timing -setup -repair_tns 20
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_wns -digits 3
+
 # Protect gates on long nets
 # The SRAM inputs count here only through the gate areas of their LEF copies.
 step "Repair antennas"
