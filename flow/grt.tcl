@@ -28,9 +28,9 @@ route_globally $flow_dir/5_route_congestion.rpt
 # multiplier of pass control), over the route stage's limit of 5% of the
 # period. The repaired cells are legalized and their nets routed again.
 step "Repair setup at global route"
-global_route -start_incremental
 estimate_parasitics -global_routing
 report_wns -digits 3
+global_route -start_incremental
 repair_timing -setup -repair_tns 20
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
