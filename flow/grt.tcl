@@ -27,11 +27,13 @@ route_globally $flow_dir/5_route_congestion.rpt
 # -2.263 ns (den_raw to the constant tables' register, and the shared
 # multiplier of pass control), over the route stage's limit of 5% of the
 # period. The repaired cells are legalized and their nets routed again.
+# The incremental route starts only for legalization: with it running, the
+# repair stayed at its first step for over 12 minutes.
 step "Repair setup at global route"
 estimate_parasitics -global_routing
 report_wns -digits 3
-global_route -start_incremental
 repair_timing -setup -repair_tns 20
+global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -82,4 +82,6 @@ Choice
 
 At 108.56 um each VSS strap sits exactly half a pitch from its VDD neighbours, so the VSS shift of 0.23 um in ``flow/pdn.tcl``, which puts the VSS via stacks' met2 pads 0.31 um from the met2 tracks at an odd multiple of 27.14 um (``runs/pdn-via-stacks.rst``), would put them 0.08 um from a track, under the 0.14 um of m2.2. The flow therefore takes 135.7 um, five times 27.14 um, which keeps the shift right and lies between the trials. The figures of the flow at that pitch are in ``runs/groute-strap-pitch.rst``.
 
+Two more trials on the strip revision at 135.7 um, with the base's pins and chains of b966887 and 3 threads, looked for the room that its routability mode lacks. Channels of 20 um in place of 25 (``CHANNEL_UM=20``) gave 11,432, since the placer still held the band at 0.58 and inflated nothing, and the plan sets the channels at 25 to 30 um. Letting the mode raise the target to 0.63 gave 8,586 at a reached target of 0.62, which fills tiles of the density map past its 60% limit. Neither is in the flow. On the base, channels of 20 um with the mode allowed 0.59 gave 1,268 at 27.14 um and 302 at 54.28 um, but put two tiles of the density map at 61.8%.
+
 Not done: the sign-off IR drop with the new grid, which waits for a routed layout. The trials at 108.56 um were not checked for DRC.

@@ -71,3 +71,18 @@ cloned gates and spoke trunk on the strip revision's placement,clock tree,1913d4
 constant tables padded by 2 sites,global route before the tree (10 rounds),b966887 flow with padding,-1.608,-161.1,not run,15436,not run,892410,place-table-padding.rst
 constant tables padded by 4 sites,global route before the tree (10 rounds),b966887 flow with padding,-26.329,-376.5,not run,29610,not run,892410,place-table-padding.rst
 strip revision with the tables padded by 2 sites,global route before the tree (10 rounds),b966887 flow with padding,-2.126,-202.9,not run,24658,not run,892410,place-table-padding.rst
+channels of 20 um (placement density 0.56),global route before the tree (10 rounds),b966887 flow with CHANNEL_UM=20,-2.038,-171.1,not run,3414,not run,892410,pdn-strap-pitch.rst
+strip revision with channels of 20 um,global route before the tree (0 rounds after GRT-0229),b966887 flow with CHANNEL_UM=20,-1.946,-130.5,not run,53469,not run,892410,pdn-strap-pitch.rst
+channels of 20 um with the routability mode up to 0.59,global route before the tree (10 rounds),b966887 flow with CHANNEL_UM=20,-1.701,-182.9,not run,1268,not run,892410,pdn-strap-pitch.rst
+routability mode up to 0.60,global route before the tree (10 rounds),b966887 flow,-1.574,-135.2,not run,6573,not run,892410,pdn-strap-pitch.rst
+met4 pitch 54.28 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=54.28,-1.625,-137.4,not run,4546,not run,892410,pdn-strap-pitch.rst
+strip revision at met4 pitch 54.28 um,global route before the tree (0 rounds after GRT-0229),b966887 flow with STRAP4_PITCH=54.28,-1.711,-121.3,not run,41383,not run,892410,pdn-strap-pitch.rst
+met4 pitch 54.28 um and channels of 20 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=54.28 CHANNEL_UM=20,-1.696,-170.2,not run,302,not run,892410,pdn-strap-pitch.rst
+met4 pitch 108.56 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=108.56,-2.005,-198.6,not run,385,not run,892410,pdn-strap-pitch.rst
+strip revision at met4 pitch 108.56 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=108.56,-1.743,-174.1,not run,9191,not run,892410,pdn-strap-pitch.rst
+met4 pitch 217.12 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=217.12,-2.962,-203.2,not run,358,not run,892410,pdn-strap-pitch.rst
+strip revision at met4 pitch 217.12 um,global route before the tree (10 rounds),b966887 flow with STRAP4_PITCH=217.12,-1.978,-196.3,not run,8169,not run,892410,pdn-strap-pitch.rst
+strip revision at 135.7 um with channels of 20 um,global route before the tree (10 rounds),6213073 flow with CHANNEL_UM=20,-4.004,-252.9,not run,11432,not run,892410,pdn-strap-pitch.rst
+strip revision at 135.7 um with the routability mode up to 0.63,global route before the tree (10 rounds),6213073 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63,-2.724,-305.6,not run,8586,not run,892410,pdn-strap-pitch.rst
+base at 135.7 um,global route before the tree (10 rounds),83a4ca1,-2.263,-175.3,0.054,347,not run,892410,pdn-strap-pitch.rst
+strip revision at 135.7 um,global route before the tree (10 rounds),83a4ca1,-1.889,-174.9,not run,8859,not run,892410,pdn-strap-pitch.rst
