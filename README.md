@@ -30,11 +30,11 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Outline at 44%, 1.5:1 | die area at most 3,347,800 um2 | core 2,213.52 x 1,476.96 um, die 2,233.76 x 1,498.72 um (3,347,781 um2) | `make floorplan` |
 | Strip for 48% | | 116.92 um, 5.3% of the width | `make utilization` |
 | Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order on the floorplans | `make utilization REVISION=htd_b`, `scripts/pin_compare.py` at 64e45a0 |
-| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns; -1.574 ns at global route | `make place`, `make groute`, b966887 |
-| Density at global placement | no tile above 60% | 61.6% in one tile of 252 (open) | `make density`, b966887 |
-| Global-route overflow | none | 6,573 before the tree on the base; 16,211 on the strip revision | `make groute`, b966887 (`runs/groute-after-arrays.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.359 ns and 3.471 ns at the tree stage of this commit's placement, SRAM clock pins included (strip revision 0.290 ns and 3.399 ns), and 0.250 to 0.299 ns and 3.353 to 3.485 ns on three placements of earlier netlists; not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, fe1631e (`runs/cts-cloned-gates.rst`) |
-| Clock slew and port skew | 150 ps at typical, 0.5 ns | 120 ps and +0.096 ns at the tree stage of this commit's placement (116 to 119 ps and +0.067 to +0.083 ns on the earlier ones); clean run: 1,032 ps and 0.619 ns | `make clock-skew`, fe1631e |
+| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
+| Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles; strip revision: 60.2% in two of 234 tiles (open) | `make density`, 83a4ca1 |
+| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 8,859 and 13,985 (open) | `make groute`, `make grt`, 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`) |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.307 ns and 3.432 ns at the tree stage of the base, SRAM clock pins included, and 0.278 ns and 3.437 ns on the strip revision; not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, 83a4ca1 |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns | 115 ps and -0.111 ns at the tree stage of the base (strip revision 121 ps and +0.102 ns); clean run: 1,032 ps and 0.619 ns | `make clock-skew`, 83a4ca1 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
 | Routing | no marker, no open or short | clean run: 219,733 router markers after two passes, 49,335 in sign-off's check | 1dc272b |
 | Antennas | none | clean run: 177 nets | sign-off antenna check, 1dc272b |
