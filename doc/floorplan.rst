@@ -193,7 +193,7 @@ Density
 
 ``scripts/density_map.tcl`` reads the database after global placement and prints the cell area of the netlist in tiles of about 100 um, as a share of each tile's area outside the SRAMs. Channels count as area, as they do in the utilization. Tiles less than a quarter free are shown as ``##`` and not judged. It fails when any tile is above 60%.
 
-The placer aims at 0.58. With the east column open beside the band, that target leaves every tile under 60% (58.3% at most on the frozen RTL). With the whole column blocked the cells filled 59.7% of the placeable area, and the placer could not go below 0.59.
+The placer aims at 0.58, and its routability mode may raise the target to 0.60 to make room for the cells that it inflates where routing is congested. On the base that leaves every tile at 60% or less (59.9% at most, ``runs/groute-strap-pitch.rst``). The strip revision's band fills 59.6% of its free area, so its target is 0.60 from the start, the mode has no room, and two tiles hold 60.2%. With the whole east column blocked the base's cells filled 59.7% of the placeable area, and the placer could not go below 0.59.
 
 Routing congestion
 ------------------

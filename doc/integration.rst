@@ -213,7 +213,7 @@ Each timing model is written in a session of its own because, with several corne
 Known misses
 ------------
 
-Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL, every miss listed in ``signoff/pending``), and the rows that name it describe that layout. Since then the arrays' structure, the ``FAULT`` causes, synthesis, the clock tree, the power grid's via stacks and placement have changed. Both revisions of the current netlist have been placed and globally routed, and global routing still overflows on both, so neither has a routed layout, views or a full sign-off run yet.
+Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL, every miss listed in ``signoff/pending``), and the rows that name it describe that layout. Since then the arrays' structure, the ``FAULT`` causes, synthesis, the clock tree, the power grid and placement have changed. Both revisions of the current netlist have been placed, given their clock trees and globally routed; the base's detailed route had not converged when these notes were last updated (188 router markers after fourteen passes, ``runs/route-strap-pitch.rst``), and the strip revision's, whose global route overflows far more, has not been started. Neither has views or a full sign-off run yet.
 
 .. list-table::
    :header-rows: 1
@@ -224,20 +224,20 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - Run
    * - global-route overflow
      - ``htd``
-     - 6,573 before the clock tree (ten rounds), three quarters of it at the west edge of the band
-     - placement at b966887 (``runs/groute-after-arrays.rst``)
+     - 347 before the clock tree, 842 after it (ten rounds), at the lanes' end and the band's west end
+     - flow at 51af4f4 (``runs/groute-strap-pitch.rst``)
    * - global-route overflow
      - ``htd_b``
-     - 16,211 before the clock tree (ten rounds)
-     - placement at b966887 (``runs/groute-after-arrays.rst``)
+     - 8,859 before the clock tree, 13,985 after it (ten rounds)
+     - flow at 51af4f4 (``runs/groute-strap-pitch.rst``)
    * - placement density
-     - both
-     - one tile at 61.6% in ``htd``, two at 60.2% in ``htd_b``, against 60%
-     - placements at b966887
+     - ``htd_b``
+     - two tiles at 60.2% against 60%
+     - placement at 83a4ca1
    * - logic in SRAM channels
      - ``htd``
-     - 53 cells legalized into SRAM channels
-     - placement at b966887
+     - 2 cells legalized into SRAM channels
+     - placement at 83a4ca1
    * - routing
      - ``htd``
      - 49,335 markers after two detailed-routing passes, 66,355 shorts between nets

@@ -85,3 +85,5 @@ At 108.56 um each VSS strap sits exactly half a pitch from its VDD neighbours, s
 Two more trials on the strip revision at 135.7 um, with the base's pins and chains of b966887 and 3 threads, looked for the room that its routability mode lacks. Channels of 20 um in place of 25 (``CHANNEL_UM=20``) gave 11,432, since the placer still held the band at 0.58 and inflated nothing, and the plan sets the channels at 25 to 30 um. Letting the mode raise the target to 0.63 gave 8,586 at a reached target of 0.62, which fills tiles of the density map past its 60% limit. Neither is in the flow. On the base, channels of 20 um with the mode allowed 0.59 gave 1,268 at 27.14 um and 302 at 54.28 um, but put two tiles of the density map at 61.8%.
 
 Not done: the sign-off IR drop with the new grid, which waits for a routed layout. The trials at 108.56 um were not checked for DRC.
+
+A probe with OpenROAD's own grid analysis (``analyze_power_grid`` on VDD at the typical corner, default switching activity, the platform's default sources, and via resistances of 9.25, 4.5, 3.41, 3.41 and 0.38 ohm typed in, since the technology LEF has none) gave a worst drop of 16.0% on the old grid (the tree stage of b966887's base) and 85.9% on the new one (the global route stage of 51af4f4's base), at 663 mW of estimated power. Those figures disagree with the sign-off estimate of the old grid, 0.048% at 154 mW, by more than two orders of magnitude, so the probe's setup, not the grid, sets them, and it was not pursued. Its ratio is still a warning: the new grid's drop has to be read from the sign-off ir check before the pitch can be called safe, and the worst point of the probe lay between banks 2 and 3 at y 95 um.

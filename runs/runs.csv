@@ -86,3 +86,7 @@ strip revision at 135.7 um with channels of 20 um,global route before the tree (
 strip revision at 135.7 um with the routability mode up to 0.63,global route before the tree (10 rounds),6213073 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63,-2.724,-305.6,not run,8586,not run,892410,pdn-strap-pitch.rst
 base at 135.7 um,global route before the tree (10 rounds),83a4ca1,-2.263,-175.3,0.054,347,not run,892410,pdn-strap-pitch.rst
 strip revision at 135.7 um,global route before the tree (10 rounds),83a4ca1,-1.889,-174.9,not run,8859,not run,892410,pdn-strap-pitch.rst
+base at 135.7 um: global route stage after the tree,global route after the tree and setup repair (10 rounds),51af4f4,-1.072,-16.3,0.012,842,not run,892410,groute-strap-pitch.rst
+strip revision at 135.7 um: global route stage after the tree,global route after the tree and setup repair (10 rounds),51af4f4,-1.045,-5.3,-0.325,13985,not run,892410,groute-strap-pitch.rst
+base at 135.7 um: detailed route (14 passes read; still running),detailed route,a5e32c1 on 51af4f4's global route,not read,not read,not read,842,188 router markers,892410,route-strap-pitch.rst
+study at b966887's flow: detailed route (stopped in pass 2),detailed route,b966887 flow (route study),not read,not read,not read,9406,122892 router markers after pass 1,892410,groute-strap-pitch.rst

@@ -4,7 +4,7 @@ Assisi-HTD is the hyperspectral target and anomaly detector of the payload proce
 
 ![Layout](doc/layout.png)
 
-The picture is the final layout of the clean run at 1dc272b, the last routed one. The congestion maps of this commit's placements are in `runs/groute-after-arrays-base.png` and `runs/groute-after-arrays-strip.png`.
+The picture is the final layout of the clean run at 1dc272b, the last routed one. The congestion map of this commit's base placement is `runs/groute-strap-pitch-base.png`, and those of the placements before the wider strap pitch are `runs/groute-after-arrays-base.png` and `runs/groute-after-arrays-strip.png`.
 
 ## Status
 
@@ -13,9 +13,9 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 - The sample, product and target arrays rotate one column a cycle in place of their 32-way column selects (9875e2a), for the routing records of the clean run (`runs/rtl-arrays-rotation.rst`). It was reviewed against the specification (cases 30 and 31 of `doc/design_review.rst`).
 - ``FAULT`` is also set by a non-positive sum of the matrix's entries and by a negative e sum (22ccdee, de235ba), for the failing model check `startup_step` (`runs/model-startup-step.rst`). The bench run `limits` drives it.
 
-Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`). The route stage refuses detailed routing while global routing overflows or setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
+Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60%, and gives each result flop its own row in the result column. The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`). Its layout predates all of the above, and rows marked "clean run" come from it. This commit has been taken through placement and global routing on both outlines (`runs/groute-after-arrays.rst`), where global routing still overflows, so it has no routed layout and no full sign-off run. The clock tree was measured at the tree stage of this commit's base placement and of earlier ones. The figures below name the commit of their run, and the base placement's figures come from b966887, whose flow and netlist this commit keeps. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`). Its layout predates all of the above, and rows marked "clean run" come from it. The flow of this commit has taken both outlines through placement, the clock tree and the global route stage (`runs/groute-strap-pitch.rst`). The base's global route overflows by 842 after the tree, and its detailed route was still running at 188 router markers after fourteen passes when this commit was made (`runs/route-strap-pitch.rst`), so no routed layout, ECO, views or sign-off run of the current design exists yet. The strip revision overflows by 13,985 after the tree, and its detailed route was not started. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.307 ns and 3.432 ns at the tree stage of the base, SRAM clock pins included, and 0.278 ns and 3.437 ns on the strip revision; not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, 83a4ca1 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | 115 ps and -0.111 ns at the tree stage of the base (strip revision 121 ps and +0.102 ns); clean run: 1,032 ps and 0.619 ns | `make clock-skew`, 83a4ca1 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | clean run: 219,733 router markers after two passes, 49,335 in sign-off's check | 1dc272b |
+| Routing | no marker, no open or short | base: 188 router markers after 14 passes of a route still running, from 78,595 after the first (`runs/route-strap-pitch.rst`); clean run: 219,733 router markers after two passes, 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4; clean run 1dc272b |
 | Antennas | none | clean run: 177 nets | sign-off antenna check, 1dc272b |
 | Setup, func, slow corner, extracted | WNS 0 | clean run: -2.267 ns, 375 endpoints | sign-off slack check, 1dc272b |
 | Hold, every corner, extracted | 0 | clean run: -0.640 ns at slow, -0.434 ns at typical, -0.297 ns at fast | sign-off slack check, 1dc272b |
@@ -59,12 +59,14 @@ The cell count is well above the requirements' estimate of 36,000 because the re
 
 Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL, its freeze and the two changes since, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis with the held registers (the rtl check pairs every register), scan replacement and stitching, the floorplan and power grid, placement, the clock tree stage, routing and the ECO stage as scripts, the GDS and the hand-off views, the strip revision's flow and pin comparison, the integration notes, the project's own checks, and mutant 109, which is proved equivalent.
 
-Open, each listed in `signoff/pending`:
+Open (the items with a key are listed in `signoff/pending`):
 
-- Global routing overflows by 6,573 before the tree on the base and by 16,211 on the strip revision (`groute_overflow`, `groute_overflow_b`). About three quarters of the base's overflow lies in one blob at the west edge of the band, where the placer packs pass control's two 256-entry constant tables, and most of the rest at the lanes' end (`runs/groute-after-arrays.rst`, `runs/groute-congestion.rst`). The route stage therefore stops before detailed routing, and no layout of this commit exists. The next step is to hold the tables beside pass control, in the RTL or in synthesis, and to give lane 0 more room at the lanes' end. The scan netlist is not frozen for the strip revision until both outlines route.
-- One tile of the density map holds 61.6% against 60% on the base and two hold 60.2% on the strip revision (`density_map`), and 53 cells of the base are legalized into SRAM channels (`check_floorplan/channels`). The band sits at the placer's lowest feasible target of 0.58 almost everywhere.
-- The clock tree meets its budget at the tree stage of this commit's placement (0.359 ns of skew, 3.471 ns of insertion, setup 0.000 ns after the stage's repair, 64 hold buffers), of the strip revision's (0.290 and 3.399 ns) and of three earlier ones, but has not been measured on a final layout, where the clean run's routing added detours. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The sign-off rows of the clean run at 1dc272b stay open until the next full run: routing, antennas, DRC, LVS, slack, electrical and clocks (`htd:*`). The rail via pads that caused about 1,900 met3 spacing markers now sit on met3 tracks, which three rerouted windows confirm, but no full route has checked it. The ECO stage has run only up to its detailed route, on the clean run's unroutable database.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end. The met4 strap pitch and the routability mode's room took it there from 6,573, after the arrays' rotation, the placement settings and the tables' padding (which doubled it) had been tried, each with its record, so the route stage routes the base to convergence on it. The strip revision overflows by 8,859 and 13,985: its band fills 59.6% of its free area, so the routability mode has no room under the density map's limit, and neither narrower channels nor a higher density cap helped within the plan. The scan netlist is not frozen for the strip revision until both outlines route.
+- The base's detailed route had not converged when this commit was made (188 markers after fourteen passes). It gives no database until it stops, so the ECO, final stage, views and sign-off run of the current design are still to come.
+- Two tiles of the strip revision's density map hold 60.2% against 60% (`density_map_b`), and 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`). The base's map holds every tile at 59.9% or less.
+- The sparser met4 grid has not been through the sign-off ir check. A probe with OpenROAD's own grid analysis, whose absolute figures disagree with sign-off's by two orders of magnitude, read 5.4 times the old grid's drop (`runs/pdn-strap-pitch.rst`).
+- The clock tree meets its budget at the tree stage of both outlines' placements (base 0.307 ns of skew and 3.432 ns of insertion, strip revision 0.278 and 3.437 ns) and of four earlier ones, but has not been measured on a final layout, where the clean run's routing added detours. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
+- The sign-off rows of the clean run at 1dc272b stay open until the next full run: routing, antennas, DRC, LVS, slack, electrical and clocks (`htd:*`). The ECO stage has run only up to its detailed route, on the clean run's unroutable database.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
 - The same enable as mutant 109 on `w_held_x` passes every bench run with 1 cycle to spare and has no proof. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
@@ -78,7 +80,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at b966887 took about 19 minutes on a machine busy with other runs, 340 s of it in the mutant run and 487 s in placement.
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet, and at this commit it stops at the route stage's check of the global route.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone took over 1 h 35 min with 14 threads without converging, and the strip revision's route would start from a global route that overflows by 13,985.
 
 | Target | What it does |
 |---|---|
