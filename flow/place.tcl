@@ -15,6 +15,18 @@ unset_case_analysis [get_ports test_mode]
 # Pad tie cells, which break npc.2 beside some cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Stitch the strip revision's chains before global placement
+# The strip revision keeps the base's chains flop for flop, so their order is
+# known before placement. Stitched after it, as the base's are, the chains
+# doubled their wire on the strip's placement at 83a4ca1 (1.46 m of scan
+# wire against the base's 0.74 m, 2,119 links over 200 um against 844), so the
+# placer sees them from the start here.
+source [file join [file dirname [info script]] stitch.tcl]
+if {$revision ne "htd"} {
+  step "Stitch the scan chains in the base's order"
+  restitch_scan_chains $netlist_dir/1_scan_plan.txt $base_dir/3_scan_chains.txt $flow_dir/3_scan_chains.txt
+}
+
 step "Place globally"
 # Place without the pin density inflation
 # It adds about 14% to the cell area, which lifts the target density above
@@ -102,13 +114,10 @@ place_result_column
 # Chains are stitched once the result register sits at its pins, so that they
 # walk the result column in place, and before repair, which then buffers the
 # long scan wires.
-# The strip revision keeps the base's chains.
-step "Stitch the scan chains"
-source [file join [file dirname [info script]] stitch.tcl]
+# The strip revision's chains are stitched before global placement.
 if {$revision eq "htd"} {
+  step "Stitch the scan chains"
   stitch_scan_chains $netlist_dir/1_scan_plan.txt $flow_dir/3_scan_chains.txt
-} else {
-  restitch_scan_chains $netlist_dir/1_scan_plan.txt $base_dir/3_scan_chains.txt $flow_dir/3_scan_chains.txt
 }
 
 # Build the scan enable tree

@@ -1,0 +1,78 @@
+Placement: the strip revision's chains stitched before global placement
+======================================================================
+
+The strip revision keeps the base's scan chains flop for flop, in the order that the base's placement wrote. Until this change the flow stitched them after global placement, as it stitches the base's, so the strip's placer never saw the chain nets and placed the flops as if they had none. This record measures what that cost and what stitching the known order before global placement gained. It is the fourth attempt at the strip's overflow, after the strap pitch, narrower channels and a higher density cap (``runs/pdn-strap-pitch.rst``).
+
+Cause read before the change
+----------------------------
+
+The scan input nets (one per flop, ``SCD``) of the two placements at 83a4ca1, half-perimeter wire on the legalized placement (``3_place.odb``), read by a short OpenROAD script:
+
+.. code-block:: text
+
+   base         scan SCD nets 12279, HPWL total  740215 um, mean  60.3 um, over 200 um  844
+   strip        scan SCD nets 12279, HPWL total 1464620 um, mean 119.3 um, over 200 um 2119
+
+The base stitches its chains by location after placement, so its links are short. The strip revision stitches the same order into a placement that differs from the base's, and its chains came out with twice the wire, 0.72 m more, 2,119 links over 200 um. Its global route then carried 8.09 m of wire against the base's 7.27 m on a smaller core.
+
+Change
+------
+
+``flow/place.tcl`` stitches the strip revision's chains in the base's order before global placement, so the placer pulls each chain's neighbours together as it does any net. The base still stitches after placement by location, with the result register placed first. The chains and the scan plan are unchanged: ``restitch_scan_chains`` checks every chain against the plan and every flop's scan input, as before.
+
+Run
+---
+
+The strip revision from the floorplan to ``make grt``, with the base's pins and chain order of the base run at 83a4ca1 (``runs/groute-strap-pitch.rst``), the flow of this commit, 3 threads. The before column is the strip run of that record (6 threads, flow 83a4ca1 and 51af4f4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stitched after placement
+     - Stitched before placement
+   * - scan input wire (HPWL, legalized placement)
+     - 1.46 m, 2,119 links over 200 um
+     - 0.81 m, 887 links over 200 um
+   * - placed WNS, slow corner
+     - 0.000 ns
+     - 0.000 ns
+   * - density map at global placement (``make density``)
+     - 60.2% in 2 of 234 tiles
+     - 60.2% in 2 of 234 tiles (x 110, y 503 and x 1,807, y 700)
+   * - cells legalized into channels (``make check-floorplan``)
+     - 0 (passes)
+     - 8, mean tracker flops beside the FIFO RAM
+   * - global route before the tree, ten rounds (``make groute``)
+     - 8,859, 8.09 m, WNS -1.889 ns
+     - 1,905, 6.92 m, WNS -2.347 ns
+   * - clock tree, slow corner (``make clock-skew``)
+     - skew 0.278 ns, insertion 3.437 ns, port registers +0.102 ns, 121 ps slew at typical
+     - skew 0.252 ns, insertion 3.318 ns, port registers +0.074 ns, 118 ps slew at typical
+   * - global route after the tree (``make grt``)
+     - 12,312; 13,985 legalized
+     - 2,282; 2,465 legalized; 7.19 m
+   * - setup at global route: before repair, after it, after legalization
+     - -1.978, -0.263, -1.045 ns
+     - -2.243, -0.322, -0.976 ns
+   * - diodes after two rounds of antenna repair
+     - 7,840
+     - 4,754
+
+The congestion map of the new placement (``make congestion REVISION=htd_b``, picture ``place-strip-chains.png``, strip on the left) puts 96% of the 1,905 in the band west of x 900 um, nearly all of it in two tiles at the west edge (x 10 to 210 um, y 750 to 850 um), on pass control's constant tables:
+
+.. code-block:: text
+
+   met1   horizontal    1348848   1255377   93.1       498         238      498
+   met3   horizontal     674425    525468   77.9       405         242      405
+   met2   vertical       998634    870851   87.2       606         280      607
+   met4   vertical       499388    333724   66.8       395         215      395
+   band west of x 900 beside the arrays'       496    546    400    390    896    936  96.2%
+   pass           27012    481    524    387    375    869    899  92.9%
+
+Cells placed in x 10 to 215 um, y 740 to 860 um: 2,401 unnamed gates of 13,408 um2 in about 24,600 um2 (443 nand2_1, 326 inv_1, 277 nor2_1, 251 xor2_1, 199 o22ai_1), with the table registers ``u_pass.g1_y`` and ``g1_r``. This is the ROM logic of ``runs/place-table-padding.rst``. On the base the routability mode inflates it within the 2 points between the target and the 60% limit. On the strip the band's own fill sets the target at 0.60, and the mode reverted its inflation (GPL-0053, target 0.620 needed).
+
+Result
+------
+
+The chain change is kept: it cut the strip's overflow by a factor of 4.6 before the tree and 5.7 after it, and its wire to below the base's. What is left is the tables' blob. The density map is unchanged, and 8 mean tracker flops are legalized into the FIFO RAM's channel (the base has 2, ``check_floorplan/channels``). A detailed route of this placement was started with 4 threads after this record was written.
