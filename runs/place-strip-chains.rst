@@ -72,6 +72,11 @@ The congestion map of the new placement (``make congestion REVISION=htd_b``, pic
 
 Cells placed in x 10 to 215 um, y 740 to 860 um: 2,401 unnamed gates of 13,408 um2 in about 24,600 um2 (443 nand2_1, 326 inv_1, 277 nor2_1, 251 xor2_1, 199 o22ai_1), with the table registers ``u_pass.g1_y`` and ``g1_r``. This is the ROM logic of ``runs/place-table-padding.rst``. On the base the routability mode inflates it within the 2 points between the target and the 60% limit. On the strip the band's own fill sets the target at 0.60, and the mode reverted its inflation (GPL-0053, target 0.620 needed).
 
+Tighter placement stop
+----------------------
+
+The two tiles at 60.2% lie where the placer's bins overshoot its 0.60 target when it stops at 10% overflow (``PLACE_OVERFLOW``). The same run with ``PLACE_OVERFLOW=0.05`` (3 threads) did not reach it: the overflow stayed at 0.065 from about iteration 1,500 to 2,860, and the placer then diverged (GPL-0305, invalid step length). The strip's band has no room for a tighter stop at the 60% target, so the flow keeps 0.1.
+
 Result
 ------
 

@@ -92,3 +92,4 @@ base at 135.7 um: detailed route (14 passes read; still running),detailed route,
 study at b966887's flow: detailed route (stopped in pass 2),detailed route,b966887 flow (route study),not read,not read,not read,9406,122892 router markers after pass 1,892410,groute-strap-pitch.rst
 strip revision with its chains stitched before global placement,global route before the tree (10 rounds),630c2a1 (NUM_THREADS=3),-2.347,-136.3,0.056,1905,not run,892410,place-strip-chains.rst
 strip revision with its chains stitched before global placement: global route stage after the tree,global route after the tree and setup repair (10 rounds),630c2a1 (NUM_THREADS=3),-0.976,-8.9,0.017,2465,not run,892410,place-strip-chains.rst
+strip revision with its chains stitched before global placement and PLACE_OVERFLOW=0.05,global placement,630c2a1 flow with PLACE_OVERFLOW=0.05 (NUM_THREADS=3),not reached,not reached,not run,not run,not run,892410,place-strip-chains.rst
