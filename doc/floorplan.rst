@@ -165,7 +165,7 @@ Strip revision
 
 ``REVISION=htd_b`` builds the strip revision in ``build/flow_b`` with the same scripts. Its core is the base core less the strip rounded down to whole sites, so its east edge lies at W_b rounded up to the 0.46 um site (254 sites, 116.84 um in from the base's edge) and utilization stays at or below 48%. The macro rows and channels are laid out from the unrounded strip edge, exactly as in the base, so every SRAM lands where it does there. The strip beside the band is gone, and the result column takes the last 25 um of the new core.
 
-The pin placer would choose other slots on the narrower die, so the floorplan copies every pin shape from the base's ``2_floorplan.odb`` and moves the result pins west with the east edge. Placement stitches the scan chains in the order that the base's placement wrote (``3_scan_chains.txt``), so the chains are the base's flop for flop. ``scripts/pin_compare.py`` compares the final layouts of both revisions: every north, south and west pin in layer, shape and place, the order of the east pins, and the SRAMs' places.
+The pin placer would choose other slots on the narrower die, so the floorplan copies every pin shape from the base's ``2_floorplan.odb`` and moves the result pins west with the east edge. Placement stitches the scan chains in the order that the base's placement wrote (``3_scan_chains.txt``), so the chains are the base's flop for flop. It stitches them before global placement, so that the placer sees the chain nets: stitched after it, as the base's are, they doubled their wire and took the strip's global route from 1,905 to 8,859 overflow before the tree (``runs/place-strip-chains.rst``). ``scripts/pin_compare.py`` compares the final layouts of both revisions: every north, south and west pin in layer, shape and place, the order of the east pins, and the SRAMs' places.
 
 Power grid
 ----------
@@ -193,7 +193,7 @@ Density
 
 ``scripts/density_map.tcl`` reads the database after global placement and prints the cell area of the netlist in tiles of about 100 um, as a share of each tile's area outside the SRAMs. Channels count as area, as they do in the utilization. Tiles less than a quarter free are shown as ``##`` and not judged. It fails when any tile is above 60%.
 
-The placer aims at 0.58, and its routability mode may raise the target to 0.60 to make room for the cells that it inflates where routing is congested. On the base that leaves every tile at 60% or less (59.9% at most, ``runs/groute-strap-pitch.rst``). The strip revision's band fills 59.6% of its free area, so its target is 0.60 from the start, the mode has no room, and two tiles hold 60.2%. With the whole east column blocked the base's cells filled 59.7% of the placeable area, and the placer could not go below 0.59.
+The placer aims at 0.58, and its routability mode may raise the target to 0.60 to make room for the cells that it inflates where routing is congested. On the base that leaves every tile at 60% or less (59.9% at most, ``runs/groute-strap-pitch.rst``). The strip revision's band fills 59.6% of its free area, so its target is 0.60 from the start. At a cap of 0.60 the mode had no room, two tiles held 60.2%, and pass control's constant tables stayed one blob that overflowed global routing by 2,465 after the tree. The strip revision's cap is therefore 0.63: 68 tiles then hold up to 61.8% (open), and the global route overflows by 405 after the tree (``runs/place-strip-chains.rst``). With the whole east column blocked the base's cells filled 59.7% of the placeable area, and the placer could not go below 0.59.
 
 Routing congestion
 ------------------

@@ -120,12 +120,19 @@ set strap5_pitch 27.2
 # plain placement diverged in its last iterations (global-route overflow
 # 100,810) where this mode gave 6,714. Held to 0.58 it could inflate nothing
 # on the base, whose band fills 57% of its free area.
+# The strip revision's band fills 59.6% of its free area, so there the
+# placer's target is 0.60 from the start and the mode has no room: it asked
+# for 0.620 and reverted, and pass control's constant tables stayed one blob
+# at the band's west edge (1,905 overflow before the tree). With a cap of 0.63
+# the strip's global route overflowed by 144 before the tree and 405 after it,
+# at the price of 68 density tiles up to 61.8% (runs/place-strip-chains.rst),
+# so the strip revision takes 0.63 while the density map stays open for it.
 # Timing-driven placement stalls in its virtual repair of scan_en.
 set place_density [setting PLACE_DENSITY 0.58]
 set place_overflow [setting PLACE_OVERFLOW 0.1]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 0]
 set place_routability_driven [setting PLACE_ROUTABILITY_DRIVEN 1]
-set place_routability_max_density [setting PLACE_ROUTABILITY_MAX_DENSITY 0.60]
+set place_routability_max_density [setting PLACE_ROUTABILITY_MAX_DENSITY [expr {$revision eq "htd" ? 0.60 : 0.63}]]
 
 # Routing
 set signal_layers met1-met4

@@ -80,4 +80,48 @@ The two tiles at 60.2% lie where the placer's bins overshoot its 0.60 target whe
 Result
 ------
 
-The chain change is kept: it cut the strip's overflow by a factor of 4.6 before the tree and 5.7 after it, and its wire to below the base's. What is left is the tables' blob. The density map is unchanged, and 8 mean tracker flops are legalized into the FIFO RAM's channel (the base has 2, ``check_floorplan/channels``). A detailed route of this placement was started with 4 threads after this record was written.
+The chain change is kept: it cut the strip's overflow by a factor of 4.6 before the tree and 5.7 after it, and its wire to below the base's. What is left is the tables' blob. The density map is unchanged, and 8 mean tracker flops are legalized into the FIFO RAM's channel (the base has 2, ``check_floorplan/channels``). Its detailed route (4 threads, the route stage of this flow) had 98,393 router markers after the first pass and 88,205 after the second, where the base's route falls from 78,595 to 50,140, and was stopped there as not converging.
+
+Routability mode with room
+--------------------------
+
+The tables' blob is what the routability mode dissolved on the base, and on the strip the mode asked for a target of 0.620 and reverted for want of room. The same flow with the mode's cap at 0.63 (``PLACE_ROUTABILITY_MAX_DENSITY=0.63``, 4 threads) gives it that room at the cost of the density map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cap 0.60 (the flow)
+     - Cap 0.63
+   * - target at minimum congestion
+     - 0.600 (inflation reverted)
+     - 0.620 (0.632 asked for, reverted to the best iteration)
+   * - density map at global placement
+     - 60.2% in 2 of 234 tiles
+     - 61.8% at most, 68 of 234 tiles over 60%
+   * - global route before the tree, ten rounds
+     - 1,905, 6.92 m
+     - 144, 6.97 m, WNS -2.041 ns
+   * - clock tree, slow corner
+     - skew 0.252 ns, insertion 3.318 ns
+     - skew 0.318 ns, insertion 3.488 ns, port registers +0.084 ns, 115 ps slew at typical
+   * - global route after the tree
+     - 2,282; 2,465 legalized
+     - 405; 405 legalized; 7.34 m; setup -1.089 ns after repair and legalization
+   * - diodes
+     - 4,754
+     - 5,006
+   * - detailed route, markers after the first pass
+     - 98,393 (88,205 after the second)
+     - 79,457
+
+The map of the capped placement (picture ``place-strip-cap.png``) puts what is left of the 144 in the band west of x 900 um (56%) and bank 2's band-side channel (20%):
+
+.. code-block:: text
+
+   met1   horizontal    1348848   1258306   93.3        12          12       12
+   met3   horizontal     674425    531973   78.9        38          37       38
+   met2   vertical       998634    866012   86.7        64          63       64
+   met4   vertical       499388    337120   67.5        30          28       30
+
+With the cap at 0.63 the strip's global route overflows less than the base's (842 legalized), and its first detailed pass is on par with the base's. It breaks the density map's limit in 68 tiles by up to 1.8 points, where the cap of 0.60 breaks it in two by 0.2 points and does not route. The density limit is a means to routability, so the strip revision's flow takes the cap of 0.63 while both stay open (``density_map_b``).

@@ -93,3 +93,6 @@ study at b966887's flow: detailed route (stopped in pass 2),detailed route,b9668
 strip revision with its chains stitched before global placement,global route before the tree (10 rounds),630c2a1 (NUM_THREADS=3),-2.347,-136.3,0.056,1905,not run,892410,place-strip-chains.rst
 strip revision with its chains stitched before global placement: global route stage after the tree,global route after the tree and setup repair (10 rounds),630c2a1 (NUM_THREADS=3),-0.976,-8.9,0.017,2465,not run,892410,place-strip-chains.rst
 strip revision with its chains stitched before global placement and PLACE_OVERFLOW=0.05,global placement,630c2a1 flow with PLACE_OVERFLOW=0.05 (NUM_THREADS=3),not reached,not reached,not run,not run,not run,892410,place-strip-chains.rst
+strip revision with its chains stitched before placement: detailed route (stopped in pass 3),detailed route,630c2a1 (NUM_THREADS=4),not read,not read,not read,2465,88205 router markers after pass 2,892410,place-strip-chains.rst
+strip revision with the routability mode's cap at 0.63,global route before the tree (10 rounds),630c2a1 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63 (NUM_THREADS=4),-2.041,-166.8,not read,144,not run,892410,place-strip-chains.rst
+strip revision with the routability mode's cap at 0.63: global route stage after the tree,global route after the tree and setup repair (10 rounds),630c2a1 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63 (NUM_THREADS=4),-1.089,-21.4,not read,405,not run,892410,place-strip-chains.rst
