@@ -89,6 +89,7 @@ strip revision at 135.7 um,global route before the tree (10 rounds),83a4ca1,-1.8
 base at 135.7 um: global route stage after the tree,global route after the tree and setup repair (10 rounds),51af4f4,-1.072,-16.3,0.012,842,not run,892410,groute-strap-pitch.rst
 strip revision at 135.7 um: global route stage after the tree,global route after the tree and setup repair (10 rounds),51af4f4,-1.045,-5.3,-0.325,13985,not run,892410,groute-strap-pitch.rst
 base at 135.7 um: detailed route (14 passes read; still running),detailed route,a5e32c1 on 51af4f4's global route,not read,not read,not read,842,188 router markers,892410,route-strap-pitch.rst
+base at 135.7 um: detailed route to convergence (46 passes; 12 threads),detailed route,a5e32c1 on 51af4f4's global route,-1.066 (global-route estimate),-16.9,0.012,842,0 router markers; 152 antenna nets,892410,route-strap-pitch.rst
 study at b966887's flow: detailed route (stopped in pass 2),detailed route,b966887 flow (route study),not read,not read,not read,9406,122892 router markers after pass 1,892410,groute-strap-pitch.rst
 strip revision with its chains stitched before global placement,global route before the tree (10 rounds),630c2a1 (NUM_THREADS=3),-2.347,-136.3,0.056,1905,not run,892410,place-strip-chains.rst
 strip revision with its chains stitched before global placement: global route stage after the tree,global route after the tree and setup repair (10 rounds),630c2a1 (NUM_THREADS=3),-0.976,-8.9,0.017,2465,not run,892410,place-strip-chains.rst
