@@ -122,10 +122,44 @@ step "Route the changed nets globally"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow_dir/5_eco_congestion.rpt
 
+# Repair antennas and legalize the diodes
+# The repair routes globally on its own, and without -allow_congestion it
+# marks the guides congested, which the detailed router then refuses
+# (DRT-0352, in the first run of this stage on a converged route). The nets
+# of new diodes and of cells that the legalizer moves for them lose their
+# wires, as above, so that no pin is left off its old wire.
 step "Repair antennas"
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+set moved_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set moved_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $moved_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "antenna legalization: [dict size $moved_nets] nets to reroute"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_dir/5_eco_congestion_legal.rpt
 set_placement_padding -masters $tie_cell -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 global_connect
