@@ -128,12 +128,16 @@ global_route -end_incremental -allow_congestion \
 # (DRT-0352, in the first run of this stage on a converged route). The nets
 # of new diodes and of cells that the legalizer moves for them lose their
 # wires, as above, so that no pin is left off its old wire.
+# On a routed net the repair reads the detailed wires, and it then wants one
+# iteration (GRT-0121). Its jumpers, which rewrite those wires, left 62
+# diagonal segments that stopped the detailed router (DRT-1010, second run of
+# this stage), so it inserts diodes only.
 step "Repair antennas"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30 -allow_congestion
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
