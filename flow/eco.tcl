@@ -170,8 +170,46 @@ global_connect
 check_placement -verbose
 
 # Route in detail to convergence
+# Reading the routed wires, the router took some of them for diagonal
+# segments (DRT-1010, 62 nets in the third run of this stage on the converged
+# route; the same nets in every run) and stopped. The nets that it names lose
+# their wires, and it starts again, at most five times.
 step "Route in detail"
-detailed_route -output_drc $flow_dir/5_eco_drc.rpt -verbose 1
+proc route_in_detail {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names [dict create]
+    foreach line [split $text "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        dict set names $name 1
+      }
+    }
+    if {[dict size $names] == 0} {
+      error "detailed routing stopped: $message"
+    }
+    set destroyed 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "detailed routing named net $name, which is not in the design"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "detailed routing stopped on diagonal wires (attempt $attempt): $destroyed of [dict size $names] named nets lose their wires"
+  }
+  error "detailed routing stopped five times on diagonal wires"
+}
+route_in_detail $flow_dir/5_eco_drc.rpt
 count_markers $flow_dir/5_eco_drc.rpt
 
 step "Check antennas"
