@@ -213,7 +213,7 @@ Each timing model is written in a session of its own because, with several corne
 Known misses
 ------------
 
-Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL, every miss listed in ``signoff/pending``), and the rows that name it describe that layout. Since then the arrays' structure, the ``FAULT`` causes, synthesis, the clock tree, the power grid and placement have changed. Both revisions of the current netlist have been placed, given their clock trees and globally routed; the base's detailed route had not converged when these notes were last updated (188 router markers after fourteen passes, ``runs/route-strap-pitch.rst``), and the strip revision's, whose global route overflows far more, has not been started. Neither has views or a full sign-off run yet.
+Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. The strip revision's detailed route was stopped at 298 markers after fourteen passes.
 
 .. list-table::
    :header-rows: 1
@@ -224,64 +224,44 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - Run
    * - global-route overflow
      - ``htd``
-     - 347 before the clock tree, 842 after it (ten rounds), at the lanes' end and the band's west end
+     - 347 before the clock tree, 842 after it (ten rounds), at the lanes' end and the band's west end; the detailed route converged on it
      - flow at 51af4f4 (``runs/groute-strap-pitch.rst``)
    * - global-route overflow
      - ``htd_b``
-     - 8,859 before the clock tree, 13,985 after it (ten rounds)
-     - flow at 51af4f4 (``runs/groute-strap-pitch.rst``)
+     - 144 before the clock tree, 405 after it (ten rounds)
+     - flow at acc2cb7 (``runs/place-strip-chains.rst``)
+   * - detailed routing
+     - ``htd_b``
+     - stopped at 298 router markers after fourteen passes; no routed layout
+     - flow at acc2cb7 (``runs/place-strip-chains.rst``)
    * - placement density
      - ``htd_b``
-     - two tiles at 60.2% against 60%
-     - placement at 83a4ca1
+     - 68 tiles over 60%, at most 61.8%
+     - placement at acc2cb7
    * - logic in SRAM channels
      - ``htd``
      - 2 cells legalized into SRAM channels
      - placement at 83a4ca1
-   * - routing
-     - ``htd``
-     - 49,335 markers after two detailed-routing passes, 66,355 shorts between nets
-     - clean run at 1dc272b
    * - antennas
      - ``htd``
-     - 177 nets
-     - clean run at 1dc272b
+     - 152 nets, worst ratio 850 at met3, ahead of the ECO
+     - route of a5e32c1 (``runs/signoff-route.rst``)
    * - DRC
      - ``htd``
-     - 20 rules of the kit's deck, 36,757 markers, most in the unfinished routing
+     - 20 rules of the kit's deck, 36,757 markers, most in the unfinished routing; not yet recorded on the converged route
      - clean run at 1dc272b
-   * - LVS
+   * - setup
      - ``htd``
-     - 4,884 shorts, and 7,996 places where a signal wire touches an SRAM's inner metal
-     - clean run at 1dc272b
-   * - setup and hold
-     - ``htd``
-     - setup -2.267 ns at slow (375 endpoints), hold -0.640 ns at slow, -0.434 ns at typical, -0.297 ns at fast
-     - clean run at 1dc272b
+     - -1.228 ns at slow in func, 20 endpoints through pass control's constant tables, ahead of the ECO; hold is met at every corner
+     - route of a5e32c1 (``runs/signoff-route.rst``)
    * - slew and capacitance
      - ``htd``
-     - 16,437 pins over 0.75 ns and 63 over capacitance at slow
-     - clean run at 1dc272b
-   * - clock tree
-     - ``htd``
-     - ``core_clk`` skew 0.831 ns and insertion delay 4.734 ns at slow, against 0.4 and 4.0 ns, 21 clock pins over 150 ps of slew at typical, with the old tree; the current tree gives 0.359 ns and 3.471 ns at the tree stage, not yet on a final layout
-     - clean run at 1dc272b; tree stage at 3d7b792 (``runs/cts-cloned-gates.rst``)
-   * - clock tree
-     - ``htd_b``
-     - not yet measured on a final layout; at the tree stage ``core_clk`` skew 0.290 ns and insertion delay 3.399 ns at slow (0.799 and 4.678 ns with the old tree)
-     - tree stage at 1913d4e (``runs/cts-cloned-gates.rst``)
-   * - port registers off the mean clock arrival
-     - ``htd``
-     - 68 of 113 result register flops up to 0.619 ns after the mean arrival at slow, against 0.5 ns
-     - clean run at 1dc272b
-   * - registers not paired with the RTL
-     - ``htd``
-     - 777 of 12,113 registers; the final netlist is proved equal to the synthesized one
-     - clean run at 1dc272b
-   * - logic in SRAM channels
-     - ``htd``
-     - 13 of 136,536 cells legalized into a channel beside the FIFO RAM
-     - clean run at 1dc272b
+     - 12,535 pins over 0.75 ns and 80 over capacitance at slow, ahead of the ECO
+     - route of a5e32c1 (``runs/signoff-route.rst``)
+   * - clock tree skew and insertion
+     - both
+     - measured at the tree stage only (base 0.307 and 3.432 ns, strip revision 0.318 and 3.488 ns at slow); the project's check reads no SPEF, so on the final layout it repeats the tree stage's figures; sign-off's port-register and clock-slew checks pass on the base's route (0.178 ns, 130 ps)
+     - tree stage at 83a4ca1 and acc2cb7; route of a5e32c1
    * - SRAM cells of the same name
      - both
      - the two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice; the copies have the same shape counts and extents in both files

@@ -32,3 +32,46 @@ Not checked
 -----------
 
 The detailed route, the second extraction and the misses after the ECO were not run, since the trial's route could not converge. The stage has not yet run on a route that converged, so its effect on sign-off's slack, slew and antenna checks is unknown. The repair found 3,398 slew misses where the extracted timing counted 16,368, and the reason for the difference was not looked into.
+
+On the converged route of the base
+----------------------------------
+
+The base's detailed route converged to no router marker (``runs/route-strap-pitch.rst``), and the stage was run on its ``5_route.odb`` three times with 11 threads, each time up to the start of its detailed route, where it stopped. The repair is the same in all three:
+
+.. code-block:: text
+
+   == misses before
+   wns max -1.223
+   tns max -4.442
+   hold at the fast corner: u_lane1.og_x[6]$_DFF_P_/SCD  slack 0.028 (MET)
+   slew violations 12466, capacitance violations 80
+   [INFO RSZ-0034] Found 2623 slew violations.
+   [INFO RSZ-0039] Resized 2397 instances.
+   [INFO RSZ-0038] Inserted 93 buffers in 2495 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO RSZ-0094] Found 7 endpoints with setup violations.
+   ECO cells: 12705 nets to reroute, 0 cells removed
+   [INFO GRT-0012] Found 524 antenna violations.
+   [INFO GRT-0015] Inserted 1584 diodes.
+
+The extracted setup misses by 1.223 ns at 7 endpoints only (TNS -4.442 ns), and hold is met at every corner before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Antenna repair
+     - Where it stopped
+   * - first (acc2cb7)
+     - three iterations, without ``-allow_congestion``
+     - DRT-0352, input route guides are congested: the repair's own global route marks its guides congested unless told to allow it, as ``flow/grt.tcl`` does
+   * - second (399446d)
+     - three iterations with ``-allow_congestion``; 1,584, 231 and 252 diodes and 34 jumpers; the nets of new diodes and of cells moved for them lose their wires
+     - DRT-1010, unsupported non-orthogonal wire, on 62 nets
+   * - third (fde75fe)
+     - one iteration, diodes only (GRT-0121 asks for one iteration on detailed wires); 1,584 diodes, 524 nets rerouted
+     - DRT-1010 on the same nets at the same coordinates
+
+The third run rules out the jumpers. The nets are spread over the die (for example ``_078418_`` at x 1,966 um on met1, ``sram_pin542`` at bank 1's edge on met3, ``res_tdata[14]`` at its pin), and the segments that the router names are short, with ends up to 0.7 um apart in both x and y. The router reads them so from the routed wires, which the stage does not edit on those nets; the router's own reading of wires that it wrote is the likely cause, and it was not traced further. The stage now catches the stop, takes the wires of the nets that the router names and routes again, at most five times. That version was started on a copy of the route with 4 threads at the end of the session, and had not reached its detailed route when this record was written.
+
+The final stage was run on the route itself (``5_route.odb`` in place of ``5_eco.odb``), so that sign-off could read the converged layout before the ECO; see ``runs/signoff-route.rst``.

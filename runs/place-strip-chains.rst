@@ -124,4 +124,14 @@ The map of the capped placement (picture ``place-strip-cap.png``) puts what is l
    met2   vertical       998634    866012   86.7        64          63       64
    met4   vertical       499388    337120   67.5        30          28       30
 
+Its detailed route (the route stage of this flow, 4 threads, started 01:37 by the machine's clock) followed the base's nearly pass for pass:
+
+.. code-block:: text
+
+   strip, cap 0.63:  79,457  51,835  49,510  17,297  7,119  4,106  2,626  1,969  1,630  1,302  571  408  343  298
+   base (runs/route-strap-pitch.rst):
+                     78,595  50,140  49,331  16,630  6,158  3,407  2,422  1,750  1,383  1,048  548  375  224  193
+
+It was stopped in its fifteenth pass after 3 h 10 min, to free its threads for the sign-off run of the base, with no database written; the base's route took 46 passes to converge.
+
 With the cap at 0.63 the strip's global route overflows less than the base's (842 legalized), and its first detailed pass is on par with the base's. It breaks the density map's limit in 68 tiles by up to 1.8 points, where the cap of 0.60 breaks it in two by 0.2 points and does not route. The density limit is a means to routability, so the strip revision's flow takes the cap of 0.63 while both stay open (``density_map_b``).

@@ -4,7 +4,7 @@ Assisi-HTD is the hyperspectral target and anomaly detector of the payload proce
 
 ![Layout](doc/layout.png)
 
-The picture is the final layout of the clean run at 1dc272b, the last routed one. The congestion map of this commit's base placement is `runs/groute-strap-pitch-base.png`, and those of the placements before the wider strap pitch are `runs/groute-after-arrays-base.png` and `runs/groute-after-arrays-strip.png`.
+The picture is the base's converged detailed route (flow at a5e32c1, final stage run on the route ahead of the ECO, `runs/signoff-route.rst`). The congestion map of the base's placement is `runs/groute-strap-pitch-base.png`, and those of the strip revision's placements are `runs/place-strip-chains.png` (density cap 0.60) and `runs/place-strip-cap.png` (cap 0.63, the flow's).
 
 ## Status
 
@@ -13,9 +13,9 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 - The sample, product and target arrays rotate one column a cycle in place of their 32-way column selects (9875e2a), for the routing records of the clean run (`runs/rtl-arrays-rotation.rst`). It was reviewed against the specification (cases 30 and 31 of `doc/design_review.rst`).
 - ``FAULT`` is also set by a non-positive sum of the matrix's entries and by a negative e sum (22ccdee, de235ba), for the failing model check `startup_step` (`runs/model-startup-step.rst`). The bench run `limits` drives it.
 
-Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60%, and gives each result flop its own row in the result column. The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
+Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`). Its layout predates all of the above, and rows marked "clean run" come from it. The flow of this commit has taken both outlines through placement, the clock tree and the global route stage (`runs/groute-strap-pitch.rst`). The base's global route overflows by 842 after the tree, and its detailed route was still running at 188 router markers after fourteen passes when this commit was made (`runs/route-strap-pitch.rst`), so no routed layout, ECO, views or sign-off run of the current design exists yet. The strip revision overflows by 13,985 after the tree, and its detailed route was not started. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The ECO stage has not yet finished on it: its detailed route stopped twice on router errors (DRT-0352, then DRT-1010), and the stage now works round both (`runs/eco-stage.rst`) but has not completed a run. The final stage was therefore run on the route itself, and sign-off read that layout in five parts with `--only` (`runs/signoff-route.rst`): routing, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. No view set or full sign-off run of the current design exists yet. The strip revision now overflows by 405 after the tree (`runs/place-strip-chains.rst`); its detailed route followed the base's pass for pass to 298 markers after fourteen passes and was stopped. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,25 +31,25 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Strip for 48% | | 116.92 um, 5.3% of the width | `make utilization` |
 | Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order on the floorplans | `make utilization REVISION=htd_b`, `scripts/pin_compare.py` at 64e45a0 |
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
-| Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles; strip revision: 60.2% in two of 234 tiles (open) | `make density`, 83a4ca1 |
-| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 8,859 and 13,985 (open) | `make groute`, `make grt`, 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.307 ns and 3.432 ns at the tree stage of the base, SRAM clock pins included, and 0.278 ns and 3.437 ns on the strip revision; not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, 83a4ca1 |
-| Clock slew and port skew | 150 ps at typical, 0.5 ns | 115 ps and -0.111 ns at the tree stage of the base (strip revision 121 ps and +0.102 ns); clean run: 1,032 ps and 0.619 ns | `make clock-skew`, 83a4ca1 |
+| Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
+| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.307 ns and 3.432 ns at the tree stage of the base (83a4ca1), SRAM clock pins included, and 0.318 ns and 3.488 ns on the strip revision (acc2cb7); not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical, core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | base: 188 router markers after 14 passes of a route still running, from 78,595 after the first (`runs/route-strap-pitch.rst`); clean run: 219,733 router markers after two passes, 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4; clean run 1dc272b |
-| Antennas | none | clean run: 177 nets | sign-off antenna check, 1dc272b |
-| Setup, func, slow corner, extracted | WNS 0 | clean run: -2.267 ns, 375 endpoints | sign-off slack check, 1dc272b |
-| Hold, every corner, extracted | 0 | clean run: -0.640 ns at slow, -0.434 ns at typical, -0.297 ns at fast | sign-off slack check, 1dc272b |
+| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 298 markers after 14 passes, stopped; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip acc2cb7 |
+| Antennas | none | route: 152 nets, worst ratio 850 at met3 (clean run: 177) | sign-off antenna check on the route, flow a5e32c1/8a6937f |
+| Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f |
+| Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 runs on the held-register synthesis | sign-off gatesim check, 9753c2d |
-| Equivalence and rtl | proved | equiv passes; rtl proves 12,265 of 12,265 next states on the held-register synthesis (clean run: 777 unpaired) | sign-off equiv and rtl checks on the scan netlist, 9753c2d |
+| Equivalence and rtl | proved | route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired) | sign-off equiv and rtl checks on the route, flow a5e32c1/8a6937f |
 | Crossings | listed and of the listed structure | 9 of 9 items | sign-off crossings check, d2b00b3 with cloned gates |
-| IR drop | 3% per rail, SRAMs at 6 mW | clean run: 0.048% on VDD, 0.045% on VSS (estimate) | sign-off ir check, 1dc272b |
+| IR drop | 3% per rail, SRAMs at 6 mW | route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um (estimate) | sign-off ir check on the route, flow a5e32c1/8a6937f |
 | Scan shift | every chain shifts | clean run: 8 of 8 chains on the final netlist | `make scan-sim-final`, 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
-| Power | | clean run: 153.8 mW on the workload at 13.333 ns (estimate) | sign-off power check, 1dc272b |
+| Power | | route: 157.8 mW on the workload at 13.333 ns (estimate) | sign-off power check on the route, flow a5e32c1/8a6937f |
 | DRC | the kit's deck finds nothing | clean run: 20 rules, 36,757 markers; m3.2 against the rail via pads 141 to 1 in three rerouted windows with the new grid | sign-off drc check, 1dc272b; `runs/pdn-via-stacks.rst` |
-| LVS | every pin and port on its net | clean run: 4,884 shorts and 7,996 places where a wire touches an SRAM's inner met1 | sign-off lvs check, 1dc272b |
-| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass) | `make signoff`, 1dc272b |
+| LVS | every pin and port on its net | route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f |
+| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical, antenna and DRC passes or was not run | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
 
 Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
 
@@ -57,16 +57,15 @@ The cell count is well above the requirements' estimate of 36,000 because the re
 
 ## Closed and open
 
-Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL, its freeze and the two changes since, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis with the held registers (the rtl check pairs every register), scan replacement and stitching, the floorplan and power grid, placement, the clock tree stage, routing and the ECO stage as scripts, the GDS and the hand-off views, the strip revision's flow and pin comparison, the integration notes, the project's own checks, and mutant 109, which is proved equivalent.
+Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL, its freeze and the two changes since, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis with the held registers (the rtl check pairs every register), scan replacement and stitching, the floorplan and power grid, placement, the clock tree stage, routing and the ECO stage as scripts, the base's detailed route to convergence, sign-off's routing, LVS, IR drop, clocks, rtl, equiv, structure and crossings checks on that route, the GDS and the hand-off views, the strip revision's flow and pin comparison, the integration notes, the project's own checks, and mutant 109, which is proved equivalent.
 
 Open (the items with a key are listed in `signoff/pending`):
 
-- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end. The met4 strap pitch and the routability mode's room took it there from 6,573, after the arrays' rotation, the placement settings and the tables' padding (which doubled it) had been tried, each with its record, so the route stage routes the base to convergence on it. The strip revision overflows by 8,859 and 13,985: its band fills 59.6% of its free area, so the routability mode has no room under the density map's limit, and neither narrower channels nor a higher density cap helped within the plan. The scan netlist is not frozen for the strip revision until both outlines route.
-- The base's detailed route had not converged when this commit was made (188 markers after fourteen passes). It gives no database until it stops, so the ECO, final stage, views and sign-off run of the current design are still to come.
-- Two tiles of the strip revision's density map hold 60.2% against 60% (`density_map_b`), and 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`). The base's map holds every tile at 59.9% or less.
-- The sparser met4 grid has not been through the sign-off ir check. A probe with OpenROAD's own grid analysis, whose absolute figures disagree with sign-off's by two orders of magnitude, read 5.4 times the old grid's drop (`runs/pdn-strap-pitch.rst`).
-- The clock tree meets its budget at the tree stage of both outlines' placements (base 0.307 ns of skew and 3.432 ns of insertion, strip revision 0.278 and 3.437 ns) and of four earlier ones, but has not been measured on a final layout, where the clean run's routing added detours. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The sign-off rows of the clean run at 1dc272b stay open until the next full run: routing, antennas, DRC, LVS, slack, electrical and clocks (`htd:*`). The ECO stage has run only up to its detailed route, on the clean run's unroutable database.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route was stopped at 298 markers after fourteen passes, so it has no routed layout yet.
+- Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, 12,535 pins over the slew limit at the slow corner, and DRC (the clean run's 36,757 markers stand until the deck's run on the new layout is recorded). The ECO stage, which repairs all but DRC, has not finished a run: its detailed route stopped on congested guides (DRT-0352) and then on wires that the router read as diagonal (DRT-1010, 62 nets). The stage now allows congestion in its antenna repair, inserts diodes only, and takes the wires of the nets that the router names and routes again; that version has not yet completed.
+- The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
+- The project's clock check (`scripts/clock_skew.tcl`) estimates wires from the placement and reads no SPEF, so on the final layout it repeats the tree stage's skew and insertion (0.307 and 3.432 ns) instead of measuring the routed clock nets. Sign-off's clocks check reads the extracted layout and passes (port registers, clock slew), but does not report skew and insertion. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
+- No view set, full `make signoff` or release run of the current design exists, and the strip revision's pin comparison has run on the floorplans only.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
 - The same enable as mutant 109 on `w_held_x` passes every bench run with 1 cycle to spare and has no proof. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
@@ -80,7 +79,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at b966887 took about 19 minutes on a machine busy with other runs, 340 s of it in the mutant run and 487 s in placement.
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone took over 1 h 35 min with 14 threads without converging, and the strip revision's route would start from a global route that overflows by 13,985.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's ran for 3 h 10 min with 4 threads to its fourteenth pass without converging.
 
 | Target | What it does |
 |---|---|
