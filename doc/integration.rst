@@ -213,7 +213,7 @@ Each timing model is written in a session of its own because, with several corne
 Known misses
 ------------
 
-Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. The strip revision's detailed route was stopped at 298 markers after fourteen passes.
+Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, DRC, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. The strip revision's detailed route was stopped at 298 markers after fourteen passes.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +246,6 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - ``htd``
      - 152 nets, worst ratio 850 at met3, ahead of the ECO
      - route of a5e32c1 (``runs/signoff-route.rst``)
-   * - DRC
-     - ``htd``
-     - 20 rules of the kit's deck, 36,757 markers, most in the unfinished routing; not yet recorded on the converged route
-     - clean run at 1dc272b
    * - setup
      - ``htd``
      - -1.228 ns at slow in func, 20 endpoints through pass control's constant tables, ahead of the ECO; hold is met at every corner

@@ -72,6 +72,11 @@ The extracted setup misses by 1.223 ns at 7 endpoints only (TNS -4.442 ns), and 
      - one iteration, diodes only (GRT-0121 asks for one iteration on detailed wires); 1,584 diodes, 524 nets rerouted
      - DRT-1010 on the same nets at the same coordinates
 
-The third run rules out the jumpers. The nets are spread over the die (for example ``_078418_`` at x 1,966 um on met1, ``sram_pin542`` at bank 1's edge on met3, ``res_tdata[14]`` at its pin), and the segments that the router names are short, with ends up to 0.7 um apart in both x and y. The router reads them so from the routed wires, which the stage does not edit on those nets; the router's own reading of wires that it wrote is the likely cause, and it was not traced further. The stage now catches the stop, takes the wires of the nets that the router names and routes again, at most five times. That version was started on a copy of the route with 4 threads at the end of the session, and had not reached its detailed route when this record was written.
+The third run rules out the jumpers. The nets are spread over the die (for example ``_078418_`` at x 1,966 um on met1, ``sram_pin542`` at bank 1's edge on met3, ``res_tdata[14]`` at its pin), and the segments that the router names are short, with ends up to 0.7 um apart in both x and y. The router reads them so from the routed wires, which the stage does not edit on those nets; the router's own reading of wires that it wrote is the likely cause, and it was not traced further. The stage now catches the stop, takes the wires of the nets that the router names and routes again, at most five times. That version was started on a copy of the route with 4 threads (commit 8a6937f). It caught the stop twice, took the wires of 60 and then 29 named nets, and was in its third start of the router when this record was written; it has not yet completed, so the stage's result on this route is still unknown.
+
+.. code-block:: text
+
+   detailed routing stopped on diagonal wires (attempt 1): 60 of 60 named nets lose their wires
+   detailed routing stopped on diagonal wires (attempt 2): 29 of 29 named nets lose their wires
 
 The final stage was run on the route itself (``5_route.odb`` in place of ``5_eco.odb``), so that sign-off could read the converged layout before the ECO; see ``runs/signoff-route.rst``.

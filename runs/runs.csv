@@ -98,4 +98,4 @@ strip revision with its chains stitched before placement: detailed route (stoppe
 strip revision with the routability mode's cap at 0.63,global route before the tree (10 rounds),630c2a1 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63 (NUM_THREADS=4),-2.041,-166.8,not read,144,not run,892410,place-strip-chains.rst
 strip revision with the routability mode's cap at 0.63: global route stage after the tree,global route after the tree and setup repair (10 rounds),630c2a1 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63 (NUM_THREADS=4),-1.089,-21.4,not read,405,not run,892410,place-strip-chains.rst
 strip revision with the routability mode's cap at 0.63: detailed route (stopped in pass 15),detailed route,630c2a1 flow with PLACE_ROUTABILITY_MAX_DENSITY=0.63 (NUM_THREADS=4),not read,not read,not read,405,298 router markers after pass 13,892410,place-strip-chains.rst
-base: final stage on the converged route (no ECO) and sign-off in parts,sign-off (--only layout; timing; logic; lvs; drc),a5e32c1 route with 8a6937f final stage (NUM_THREADS=10),-1.2279,-4.571,0.0228,842,routing check passes; LVS passes; 152 antenna nets,892410,signoff-route.rst
+base: final stage on the converged route (no ECO) and sign-off in parts,sign-off (--only layout; timing; logic; lvs; drc),a5e32c1 route with 8a6937f final stage (NUM_THREADS=10),-1.2279,-4.571,0.0228,842,routing, DRC and LVS pass; 152 antenna nets,892410,signoff-route.rst

@@ -45,9 +45,12 @@ Results
    * - rtl
      - pass (10 of 37,348 compare points rest on 20,000 random cycles); fails only on the stale pending row, now removed
      - 777 registers unpaired
-   * - drc, lvs
-     - see below
-     - 36,757 markers; 4,884 shorts
+   * - drc
+     - pass: the kit's deck finds nothing (1,781 s; density not checked, SRAMs as the kit's black boxes); fails only on the stale pending row, now removed
+     - 20 rules, 36,757 markers
+   * - lvs
+     - pass (see below)
+     - 4,884 shorts
 
 .. code-block:: text
 
@@ -57,7 +60,7 @@ Results
            fail setup/func/ss_100C_1v60: -1.2279 ns (at least 0), u_pass.den_raw[24]$_DFFE_PP_/Q to u_pass.g1_y[12]$_DFF_P_/D; 20 of 24949 endpoints miss, by 4.571 ns in all
    figures: period_ns=13.333 setup_slack_ns=-1.2279 hold_slack_ns=0.022799 timed_endpoints=51857 exceptions=16 excepted_endpoints=2076 max_delays_ns=13.333
 
-The sparser met4 grid (straps at 135.7 um) drops 0.23% at worst, so the weakness that OpenROAD's own grid probe suggested does not stand in sign-off's check. The clock tree, the routing and the rtl check now pass, and their pending rows (``htd:clocks``, ``htd:routing``, ``htd:rtl``) were removed. The setup misses are the constant tables' paths of pass control, which the global route stage's repair had found too; the slew misses are mostly on nets whose load pins include antenna diodes. Both are the ECO stage's work, whose repair on this layout already found 2,623 nets over slew and 7 setup endpoints.
+The sparser met4 grid (straps at 135.7 um) drops 0.23% at worst, so the weakness that OpenROAD's own grid probe suggested does not stand in sign-off's check. The clock tree, the routing, DRC, LVS and the rtl check now pass, and their pending rows (``htd:clocks``, ``htd:routing``, ``htd:drc``, ``htd:lvs``, ``htd:rtl``) were removed. The setup misses are the constant tables' paths of pass control, which the global route stage's repair had found too; the slew misses are mostly on nets whose load pins include antenna diodes. Both are the ECO stage's work, whose repair on this layout already found 2,623 nets over slew and 7 setup endpoints.
 
 LVS passed (11 of 12 items; the twelfth was the stale pending row ``htd:lvs``, now removed), with the SRAMs as the kit's black boxes:
 

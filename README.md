@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The ECO stage has not yet finished on it: its detailed route stopped twice on router errors (DRT-0352, then DRT-1010), and the stage now works round both (`runs/eco-stage.rst`) but has not completed a run. The final stage was therefore run on the route itself, and sign-off read that layout in five parts with `--only` (`runs/signoff-route.rst`): routing, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. No view set or full sign-off run of the current design exists yet. The strip revision now overflows by 405 after the tree (`runs/place-strip-chains.rst`); its detailed route followed the base's pass for pass to 298 markers after fourteen passes and was stopped. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The ECO stage has not yet finished on it: its detailed route stopped twice on router errors (DRT-0352, then DRT-1010), and the stage now works round both (`runs/eco-stage.rst`) but has not completed a run. The final stage was therefore run on the route itself, and sign-off read that layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. No view set or full sign-off run of the current design exists yet. The strip revision now overflows by 405 after the tree (`runs/place-strip-chains.rst`); its detailed route followed the base's pass for pass to 298 markers after fourteen passes and was stopped. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,9 +47,9 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Scan shift | every chain shifts | clean run: 8 of 8 chains on the final netlist | `make scan-sim-final`, 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
 | Power | | route: 157.8 mW on the workload at 13.333 ns (estimate) | sign-off power check on the route, flow a5e32c1/8a6937f |
-| DRC | the kit's deck finds nothing | clean run: 20 rules, 36,757 markers; m3.2 against the rail via pads 141 to 1 in three rerouted windows with the new grid | sign-off drc check, 1dc272b; `runs/pdn-via-stacks.rst` |
+| DRC | the kit's deck finds nothing | route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check on the route, flow a5e32c1/8a6937f |
 | LVS | every pin and port on its net | route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f |
-| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical, antenna and DRC passes or was not run | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
+| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes, and the function group was not run | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
 
 Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
 
@@ -57,12 +57,12 @@ The cell count is well above the requirements' estimate of 36,000 because the re
 
 ## Closed and open
 
-Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL, its freeze and the two changes since, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis with the held registers (the rtl check pairs every register), scan replacement and stitching, the floorplan and power grid, placement, the clock tree stage, routing and the ECO stage as scripts, the base's detailed route to convergence, sign-off's routing, LVS, IR drop, clocks, rtl, equiv, structure and crossings checks on that route, the GDS and the hand-off views, the strip revision's flow and pin comparison, the integration notes, the project's own checks, and mutant 109, which is proved equivalent.
+Closed: the first full pass and its clean `make signoff` run, the specification (`doc/interface.rst`, `doc/spec.rst`), the review table (`doc/design_review.rst`), the bit-exact model and its checks (`model/`), the full RTL, its freeze and the two changes since, the testbench with twelve runs, coverage in CI, the SDC of both modes, synthesis with the held registers (the rtl check pairs every register), scan replacement and stitching, the floorplan and power grid, placement, the clock tree stage, routing and the ECO stage as scripts, the base's detailed route to convergence, sign-off's routing, DRC, LVS, IR drop, clocks, rtl, equiv, structure and crossings checks on that route, the GDS and the hand-off views, the strip revision's flow and pin comparison, the integration notes, the project's own checks, and mutant 109, which is proved equivalent.
 
 Open (the items with a key are listed in `signoff/pending`):
 
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route was stopped at 298 markers after fourteen passes, so it has no routed layout yet.
-- Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, 12,535 pins over the slew limit at the slow corner, and DRC (the clean run's 36,757 markers stand until the deck's run on the new layout is recorded). The ECO stage, which repairs all but DRC, has not finished a run: its detailed route stopped on congested guides (DRT-0352) and then on wires that the router read as diagonal (DRT-1010, 62 nets). The stage now allows congestion in its antenna repair, inserts diodes only, and takes the wires of the nets that the router names and routes again; that version has not yet completed.
+- Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not finished a run: its detailed route stopped on congested guides (DRT-0352) and then on wires that the router read as diagonal (DRT-1010, 62 nets). The stage now allows congestion in its antenna repair, inserts diodes only, and takes the wires of the nets that the router names and routes again; that version has not yet completed.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - The project's clock check (`scripts/clock_skew.tcl`) estimates wires from the placement and reads no SPEF, so on the final layout it repeats the tree stage's skew and insertion (0.307 and 3.432 ns) instead of measuring the routed clock nets. Sign-off's clocks check reads the extracted layout and passes (port registers, clock slew), but does not report skew and insertion. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
 - No view set, full `make signoff` or release run of the current design exists, and the strip revision's pin comparison has run on the floorplans only.
