@@ -42,6 +42,15 @@ foreach corner $corners {
 }
 report_misses before
 
+# Estimate the nets that the repair changes
+# Without a parasitics source the resizer drops a changed net's extracted
+# parasitics and sees no wire at all (EST-0027): in the third run of this
+# stage on the converged route, setup repair started from -0.150 ns where the
+# extraction had read -1.223 ns. With the placement estimate as the source,
+# each changed net gets a Steiner estimate and every other net keeps its
+# extracted parasitics.
+est::set_parasitics_src placement
+
 # Take out the decap and filler cells
 # remove_fillers leaves the decaps, which filler_placement put in as FILLER_
 # cells too, and the legalizer then finds no room.
@@ -78,7 +87,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 step "Repair setup"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100 -verbose
+set setup_margin [setting ECO_SETUP_MARGIN 0.1]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Legalize the new and resized cells
 # The legalizer moves a placed cell only where a new or wider one overlaps
@@ -172,9 +182,47 @@ check_placement -verbose
 # Route in detail to convergence
 # Reading the routed wires, the router took some of them for diagonal
 # segments (DRT-1010, 62 nets in the third run of this stage on the converged
-# route; the same nets in every run) and stopped. The nets that it names lose
-# their wires, and it starts again, at most five times.
+# route; the same nets in every run) and stopped. Every net that it named in
+# the test run of the retry below has a point with a wire extension
+# (POINT_EXT) next to a turn, for example a vertical step of one track
+# written as its own path with an extension of 0, and the router's reading of
+# such a point pairs the begin of one segment with the end of the next. Of
+# the converged route's nets, 1,072 have such a point, all 89 named nets among
+# them, so every net with one loses its wires and is routed again. The retry
+# stays behind it: the nets that the router still names lose their wires, and
+# it starts again, at most five times.
 step "Route in detail"
+# The decoder's opcodes: 5 is POINT_EXT, 12 is END_DECODE.
+proc nets_with_extended_points {block} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      }
+      if {$op == 5} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+set extended [nets_with_extended_points $block]
+foreach net $extended {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "wire extensions: [llength $extended] nets lose their wires"
 proc route_in_detail {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
