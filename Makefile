@@ -106,7 +106,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)
 # antennas, and routes the changed nets in detail again.
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl constraints/func.sdc $(SETUP)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc $(SETUP)
 	$(call stage,5_eco,$(OPENROAD) flow/eco.tcl)
 
 # The finishing stage writes the database, DEF, netlist, SPEF and SDCs, and
@@ -263,4 +263,5 @@ sram-pins-final: $(FLOW_DIR)/6_final.gds
 	  REPORT=$(FLOW_DIR)/sram_pins_final.rpt $(OPENROAD) scripts/sram_pins.tcl)
 
 clock-skew-final: $(FLOW_DIR)/6_final.gds
-	$(call stage,clock_skew_final,DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_skew.tcl)
+	$(call stage,clock_skew_final,DB=$(FLOW_DIR)/6_final.odb SPEF_PREFIX=$(FLOW_DIR)/6_final \
+	  $(OPENROAD) scripts/clock_skew.tcl)

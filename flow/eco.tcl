@@ -72,6 +72,24 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Balance the clock on the extracted route
+# See flow/clock_balance.tcl. The window is the 0.4 ns skew budget less
+# 0.06 ns for the difference between the placement estimate of the new and
+# changed clock nets and their routed extraction; ECO_CLOCK_WINDOW=0 leaves
+# the tree as routed.
+step "Balance the clock"
+source [file join [file dirname [info script]] clock_balance.tcl]
+set clock_window [setting ECO_CLOCK_WINDOW 0.34]
+if {$clock_window > 0} {
+  set in [open $sdc_func]
+  set sdc_text [read $in]
+  close $in
+  if {![regexp {create_clock -name core_clk [^\n]*\[get_ports (\w+)\]} $sdc_text -> clock_port]} {
+    error "$sdc_func names no port for core_clk"
+  }
+  clock_balance $clock_port $clock_window 0.02
+}
+
 # Repair slews, loads and fanout first
 # The test controls are free here so that shift paths get hold repair, as
 # in the tree stage, and setup is repaired last in functional mode.
@@ -178,6 +196,98 @@ set_placement_padding -masters $tie_cell -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement -verbose
+write_db $flow_dir/5_eco_placed.odb
+
+# Give pins room where the router finds no access
+# In the run of this stage at 0abb8b7 the router stopped at the end of its
+# first pass, after 54 minutes, with DRT-1231 on two output pins (a clock
+# buffer's and a logic cell's) that had no access point among the cells that
+# the repairs and the diodes had moved. The access points are computed here
+# first. Each cell with a signal pin that has none gets a site of padding on
+# either side and is legalized again, the nets of every cell that moves lose
+# their wires and are routed again globally, and the check repeats, at most
+# three times. The router's retry below takes what is left.
+step "Check pin access"
+proc cells_without_access {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} continue
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        puts "no access point: [$inst getName]/[[$iterm getMTerm] getName]\
+          ([[$inst getMaster] getName] at [$inst getLocation])"
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc free_pin_access {insts} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set where [dict create]
+  foreach inst [$block getInsts] {
+    dict set where [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  foreach inst $insts {
+    dpl::set_padding_inst $inst 1 1
+  }
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  foreach inst $insts {
+    dpl::set_padding_inst $inst 0 0
+  }
+  set moved 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $where $name] && [dict get $where $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "pin access: [llength $insts] cells padded, $moved cells moved, [dict size $nets] nets to reroute"
+  global_route -end_incremental -allow_congestion
+  set_placement_padding -masters $::tie_cell -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+  global_connect
+  check_placement -verbose
+}
+
+# A count above pin_access_limit is taken as the check's own misreading and
+# left to the router's retry, rather than padding that many cells.
+set pin_access_limit 50
+for {set round 1} {$round <= 3} {incr round} {
+  pin_access
+  set blocked [cells_without_access $block]
+  puts "pin access, round $round: [llength $blocked] cells with a signal pin without an access point"
+  if {![llength $blocked]} break
+  if {[llength $blocked] > $pin_access_limit} {
+    puts "pin access: more than $pin_access_limit cells, left to the router's retry"
+    break
+  }
+  free_pin_access $blocked
+}
 
 # Route in detail to convergence
 # Reading the routed wires, the router took some of them for diagonal
@@ -188,9 +298,11 @@ check_placement -verbose
 # written as its own path with an extension of 0, and the router's reading of
 # such a point pairs the begin of one segment with the end of the next. Of
 # the converged route's nets, 1,072 have such a point, all 89 named nets among
-# them, so every net with one loses its wires and is routed again. The retry
-# stays behind it: the nets that the router still names lose their wires, and
-# it starts again, at most five times.
+# them, so every net with one loses its wires and is routed again (961 in the
+# run at 0abb8b7, whose router then met no DRT-1010). The retry stays behind
+# it: the nets that the router still names lose their wires, cells whose pins
+# it finds without access (DRT-1231) get room as above, and it starts again,
+# at most five times.
 step "Route in detail"
 # The decoder's opcodes: 5 is POINT_EXT, 12 is END_DECODE.
 proc nets_with_extended_points {block} {
@@ -233,13 +345,25 @@ proc route_in_detail {report} {
       return
     }
     set names [dict create]
+    set blocked [dict create]
     foreach line [split $text "\n"] {
       if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
         dict set names $name 1
       }
+      if {[regexp {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $line -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "detailed routing named cell $name, which is not in the design"
+        }
+        dict set blocked $name $inst
+      }
     }
-    if {[dict size $names] == 0} {
+    if {[dict size $names] == 0 && [dict size $blocked] == 0} {
       error "detailed routing stopped: $message"
+    }
+    if {[dict size $blocked]} {
+      puts "detailed routing stopped on pins without access (attempt $attempt): [dict size $blocked] cells"
+      free_pin_access [dict values $blocked]
     }
     set destroyed 0
     foreach name [dict keys $names] {
@@ -255,7 +379,7 @@ proc route_in_detail {report} {
     }
     puts "detailed routing stopped on diagonal wires (attempt $attempt): $destroyed of [dict size $names] named nets lose their wires"
   }
-  error "detailed routing stopped five times on diagonal wires"
+  error "detailed routing stopped five times on diagonal wires or pins without access"
 }
 route_in_detail $flow_dir/5_eco_drc.rpt
 count_markers $flow_dir/5_eco_drc.rpt

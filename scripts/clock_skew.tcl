@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow trace.tcl]
 
 set db_file [setting DB $flow_dir/4_cts.odb]
+# On the final layout the extracted SPEF of each corner is read; without
+# SPEF_PREFIX the tree is timed on placement estimates, as at the tree stage.
+set spef_prefix [setting SPEF_PREFIX ""]
 set judged_corners {slow fast}
 
 # Budget from the clocking
@@ -141,7 +144,19 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {$spef_prefix ne ""} {
+    foreach corner $::corners {
+      set spef ${spef_prefix}_$corner.spef
+      if {![file exists $spef]} {
+        error "$spef does not exist"
+      }
+      read_spef -corner $corner $spef
+      puts "parasitics at the $corner corner: extracted, from $spef"
+    }
+  } else {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimates"
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_clock_skew -setup -corner slow -digits 3
