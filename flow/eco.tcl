@@ -211,7 +211,7 @@ step "Check pin access"
 proc cells_without_access {block} {
   set found [dict create]
   foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} continue
+    if {[string match FILLER_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -274,8 +274,11 @@ proc free_pin_access {insts} {
   check_placement -verbose
 }
 
-# A count above pin_access_limit is taken as the check's own misreading and
-# left to the router's retry, rather than padding that many cells.
+# SRAM pins have no preferred access point in this reading (696 pins of the
+# converged route, the SRAMs' among them, with pin_access alone), so only
+# standard cells are read. A count above pin_access_limit is taken as the
+# check's own misreading and left to the router's retry, rather than padding
+# that many cells.
 set pin_access_limit 50
 for {set round 1} {$round <= 3} {incr round} {
   pin_access
