@@ -66,10 +66,44 @@ puts "removed $fillers decap and filler cells"
 
 # Note every cell's master and place
 # Only cells that the repair adds, resizes or moves get new wires.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
 }
+
+# Take the wires of every net on a cell that is new, resized or moved
+# against the states noted before. Returns the number of such cells and of
+# their nets.
+proc unwire_changed_cells {before} {
+  set cells 0
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list $cells [dict size $nets]]
+}
+
+set before [cell_states]
 global_route -start_incremental
 
 # Balance the clock on the extracted route
@@ -118,33 +152,14 @@ check_placement -verbose
 
 # Reroute the nets of every changed cell
 # Cells that legalization moved are found again, since their pins moved too.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 set removed 0
 dict for {name inst_state} $before {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
-puts "ECO cells: [dict size $touched] nets to reroute, $removed cells removed"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+lassign [unwire_changed_cells $before] changed touched
+puts "ECO cells: $touched nets to reroute, $removed cells removed"
 
 step "Route the changed nets globally"
 global_route -end_incremental -allow_congestion \
@@ -161,35 +176,13 @@ global_route -end_incremental -allow_congestion \
 # diagonal segments that stopped the detailed router (DRT-1010, second run of
 # this stage), so it inserts diodes only.
 step "Repair antennas"
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_states]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-set moved_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set moved_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $moved_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "antenna legalization: [dict size $moved_nets] nets to reroute"
+lassign [unwire_changed_cells $before] changed moved_nets
+puts "antenna legalization: $moved_nets nets to reroute"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow_dir/5_eco_congestion_legal.rpt
 set_placement_padding -masters $tie_cell -left 0 -right 0
@@ -234,10 +227,7 @@ proc free_pin_access {insts} {
       odb::dbInst_destroy $inst
     }
   }
-  set where [dict create]
-  foreach inst [$block getInsts] {
-    dict set where [$inst getName] [$inst getLocation]
-  }
+  set before [cell_states]
   global_route -start_incremental
   foreach inst $insts {
     dpl::set_padding_inst $inst 1 1
@@ -247,26 +237,8 @@ proc free_pin_access {insts} {
   foreach inst $insts {
     dpl::set_padding_inst $inst 0 0
   }
-  set moved 0
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $where $name] && [dict get $where $name] eq [$inst getLocation]} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "pin access: [llength $insts] cells padded, $moved cells moved, [dict size $nets] nets to reroute"
+  lassign [unwire_changed_cells $before] moved nets
+  puts "pin access: [llength $insts] cells padded, $moved cells moved, $nets nets to reroute"
   global_route -end_incremental -allow_congestion
   set_placement_padding -masters $::tie_cell -left 0 -right 0
   filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}

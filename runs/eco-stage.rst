@@ -80,3 +80,37 @@ The third run rules out the jumpers. The nets are spread over the die (for examp
    detailed routing stopped on diagonal wires (attempt 2): 29 of 29 named nets lose their wires
 
 The final stage was run on the route itself (``5_route.odb`` in place of ``5_eco.odb``), so that sign-off could read the converged layout before the ECO; see ``runs/signoff-route.rst``.
+
+Parasitics of the changed nets, wire extensions and pin access
+--------------------------------------------------------------
+
+The third run's log showed ``[WARNING EST-0027] no estimated parasitics. Using wire load models.`` at its hold and setup repairs: with the extracted SPEF read and no parasitics source set, the resizer drops the parasitics of every net that it changes and sees no wire on it. Its setup repair started from -0.150 ns where the extraction had read -1.223 ns. The stage now names the placement estimate as the source (``est::set_parasitics_src placement``) after reading the SPEF, so a changed net gets a Steiner estimate while every other net keeps its extraction, and setup is repaired with a margin of 0.1 ns (``ECO_SETUP_MARGIN``).
+
+The nets that the router had named with DRT-1010 were read from the route's wires with odb's wire decoder. Each has a point with a wire extension (``POINT_EXT``) next to a turn, for example a vertical step of one track written as a path of its own whose end carries an extension of 0:
+
+.. code-block:: text
+
+   == _043803_
+   PATH; POINT 698050 526150; POINT_EXT 698050 526490 (ext 0)
+   PATH; POINT 698050 526150; POINT 703570 526150 ...
+   DRT-1010 begin=(698.05, 526.49) end=(703.57, 526.15), layer met2
+
+The router's reading pairs the extended point with the next path's end. 1,072 of the route's nets have an extended point, and all 89 nets that the test run had named are among them; 494 have one at a turn in the narrower reading, which missed 38 of the 89. The stage now takes the wires of every net with an extended point before its detailed route.
+
+Fourth run (0abb8b7, ``NUM_THREADS=8``, on the converged route):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 2551 slew violations.
+   [INFO RSZ-0039] Resized 2165 instances.
+   [INFO RSZ-0038] Inserted 232 buffers in 2494 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO RSZ-0094] Found 10 endpoints with setup violations.   (from -0.073 ns against the 0.1 ns margin)
+   ECO cells: 12812 nets to reroute, 0 cells removed
+   [INFO GRT-0012] Found 535 antenna violations.
+   [INFO GRT-0015] Inserted 1576 diodes.
+   wire extensions: 961 nets lose their wires
+   [ERROR DRT-1231] Pin clkbuf_4_1_0_clknet_tile_10_clk/X does not have access point
+   [ERROR DRT-1231] Pin _177533_/Y does not have access point
+
+With the estimate as the source, repair_design added 232 buffers where the third run had added 93, and setup repair started 0.027 ns short of its margin. The router met no DRT-1010, but stopped at the end of its first pass, 54 minutes in, on two output pins without an access point. The stage now computes access points (``pin_access``) before its detailed route and gives each standard cell with a signal pin that has none a site of padding on either side, legalizes, and reroutes the nets of every cell that moves, at most three times; the retry does the same for cells that the router names with DRT-1231. On the converged route itself ``pin_access`` leaves 696 pins without a preferred access point; the twenty that the trial listed were all SRAM data pins, which the router reached nevertheless, and how many of the rest are standard-cell pins was not read. So only standard cells are read, and more than 50 cells are left to the retry as a misreading.
