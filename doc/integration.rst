@@ -213,7 +213,7 @@ Each timing model is written in a session of its own because, with several corne
 Known misses
 ------------
 
-Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, DRC, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. The strip revision's detailed route was stopped at 298 markers after fourteen passes.
+Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, DRC, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. On that route core_clk's skew is 0.644 ns at slow, over its 0.4 ns budget. The strip revision's detailed route came down to one met1 short and has not cleared it.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - flow at acc2cb7 (``runs/place-strip-chains.rst``)
    * - detailed routing
      - ``htd_b``
-     - stopped at 298 router markers after fourteen passes; no routed layout
-     - flow at acc2cb7 (``runs/place-strip-chains.rst``)
+     - one met1 short left after 43 passes, not cleared after 50; no routed layout
+     - route stage of c55515b on the global route of acc2cb7 (``runs/place-strip-chains.rst``)
    * - placement density
      - ``htd_b``
      - 68 tiles over 60%, at most 61.8%
@@ -256,8 +256,8 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - route of a5e32c1 (``runs/signoff-route.rst``)
    * - clock tree skew and insertion
      - both
-     - measured at the tree stage only (base 0.307 and 3.432 ns, strip revision 0.318 and 3.488 ns at slow); the project's check reads no SPEF, so on the final layout it repeats the tree stage's figures; sign-off's port-register and clock-slew checks pass on the base's route (0.178 ns, 130 ps)
-     - tree stage at 83a4ca1 and acc2cb7; route of a5e32c1
+     - on the base's route, extracted: skew 0.644 ns at slow against the 0.4 ns budget, insertion 3.925 ns within 4.0 ns; the tree stage had estimated 0.307 and 3.432 ns (strip revision 0.318 and 3.488 ns, not yet routed); sign-off's port-register and clock-slew checks pass on the base's route (0.178 ns, 130 ps). Budget the base's clock tree at 0.644 ns of skew until a balanced layout is measured
+     - route of a5e32c1 (``runs/clock-balance-route.rst``); tree stage at 83a4ca1 and acc2cb7
    * - SRAM cells of the same name
      - both
      - the two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice; the copies have the same shape counts and extents in both files

@@ -352,7 +352,9 @@ proc route_in_detail {report} {
         incr destroyed
       }
     }
-    puts "detailed routing stopped on diagonal wires (attempt $attempt): $destroyed of [dict size $names] named nets lose their wires"
+    if {[dict size $names]} {
+      puts "detailed routing stopped on diagonal wires (attempt $attempt): $destroyed of [dict size $names] named nets lose their wires"
+    }
   }
   error "detailed routing stopped five times on diagonal wires or pins without access"
 }

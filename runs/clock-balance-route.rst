@@ -44,4 +44,4 @@ Balance on the extracted route
      - 26 buffers at 27 spoke inputs, 2 short of the window; expected arrivals 3.557 to 3.925 ns, skew 0.368 ns
      - the flow's version
 
-The trial harness read the SDC without the built-tree setting that the flow gives it, so its port budgets had no reference and its hold figures (-2.5 ns at scan inputs) mean nothing; the flow's stage reads it as the other stages do. The expected figures add each measured shift to the extracted arrivals; the routed result is measured only after the ECO stage's detailed route and extraction. In the ECO stage the balance took 5 minutes.
+The trial harness read the SDC without the built-tree setting that the flow gives it, so its port budgets had no reference and its hold figures (-2.5 ns at scan inputs) mean nothing; the flow's stage reads it as the other stages do. The expected figures add each measured shift to the extracted arrivals; the routed result is measured only after the ECO stage's detailed route and extraction. In the ECO stage's sixth run (0f98ede, ``runs/eco-stage.rst``) the balance took 5 minutes and gave the trial's 26 buffers, and hold repair then found 26 endpoints to fix where the run without the balance had found 1. That run had not finished its detailed route when this record was written, so the balanced tree has not been measured on a routed layout, and ``clock_skew`` stays failing on the last final layout of the base.

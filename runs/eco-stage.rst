@@ -114,3 +114,33 @@ Fourth run (0abb8b7, ``NUM_THREADS=8``, on the converged route):
    [ERROR DRT-1231] Pin _177533_/Y does not have access point
 
 With the estimate as the source, repair_design added 232 buffers where the third run had added 93, and setup repair started 0.027 ns short of its margin. The router met no DRT-1010, but stopped at the end of its first pass, 54 minutes in, on two output pins without an access point. The stage now computes access points (``pin_access``) before its detailed route and gives each standard cell with a signal pin that has none a site of padding on either side, legalizes, and reroutes the nets of every cell that moves, at most three times; the retry does the same for cells that the router names with DRT-1231. On the converged route itself ``pin_access`` leaves 696 pins without a preferred access point; the twenty that the trial listed were all SRAM data pins, which the router reached nevertheless, and how many of the rest are standard-cell pins was not read. So only standard cells are read, and more than 50 cells are left to the retry as a misreading.
+
+Sixth run: clock balance, pin access and the retry
+--------------------------------------------------
+
+The fifth run (0cea97b) was stopped by hand during its repairs, since its pin access check also read SRAM pins and would have left every cell to the retry. The sixth run (``NUM_THREADS=8``) ran the stage of 0f98ede on the converged route, from 07:42:
+
+.. code-block:: text
+
+   clock balance: 12208 sinks of clk from 3.281 to 3.925 ns at the slow corner, window 3.585 to 3.905 ns
+   clock balance: 26 buffers at 27 clock inputs, 2 inputs short of the window; expected arrivals from 3.557 to 3.925 ns, skew 0.368 ns
+   [INFO RSZ-0034] Found 2551 slew violations.
+   [INFO RSZ-0039] Resized 2165 instances.
+   [INFO RSZ-0038] Inserted 232 buffers in 2494 nets.
+   [INFO RSZ-0046] Found 26 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.
+   ECO cells: 13405 nets to reroute, 0 cells removed
+   [INFO GRT-0015] Inserted 1634 diodes.
+   pin access, round 1: 0 cells with a signal pin without an access point
+   wire extensions: 918 nets lose their wires
+   [ERROR DRT-1231] Pin clkbuf_4_1_0_clknet_tile_10_clk/X does not have access point
+   [ERROR DRT-1231] Pin wire4466/X does not have access point
+   [ERROR DRT-1231] Pin _130907_/S does not have access point
+   [ERROR DRT-1231] Pin _177533_/Y does not have access point
+   detailed routing stopped on pins without access (attempt 1): 4 cells
+   pin access: 4 cells padded, 9 cells moved, 23 nets to reroute
+
+The clock balance gave the 26 buffers of its trial, and hold repair then found 26 endpoints where the fourth run had found 1. The check ahead of the router found no standard-cell pin without a preferred access point, yet the router named four, two of them the same as in the fourth run, about 13 minutes into its first pass: the check reads something other than what the router needs, and it is a weakness of the stage that it cost a start of the router. The retry padded the four cells, moved nine, and started the router again. No DRT-1010 came.
+
+Its router markers after each pass since: 90,022, 57,592, 54,894, 20,623, 9,623, 5,865, 4,110, 3,567, 3,289, 2,860, 1,886 (pass 11, at 10:01). The base's own detailed route from no wires had 79,457 after its first pass and 1,630 after its ninth, so the ECO's first pass left as many markers as a route from scratch; whether the router rips up more than the 14,346 nets without wires was not traced. The run had not finished when this record was written, so its layout, extraction and misses after the ECO are not known.

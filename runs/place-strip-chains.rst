@@ -135,3 +135,15 @@ Its detailed route (the route stage of this flow, 4 threads, started 01:37 by th
 It was stopped in its fifteenth pass after 3 h 10 min, to free its threads for the sign-off run of the base, with no database written; the base's route took 46 passes to converge.
 
 With the cap at 0.63 the strip's global route overflows less than the base's (842 legalized), and its first detailed pass is on par with the base's. It breaks the density map's limit in 68 tiles by up to 1.8 points, where the cap of 0.60 breaks it in two by 0.2 points and does not route. The density limit is a means to routability, so the strip revision's flow takes the cap of 0.63 while both stay open (``density_map_b``).
+
+Detailed route with more threads
+--------------------------------
+
+The same global route (``5_1_grt.odb`` of the capped placement above) was routed again with the route stage of c55515b and ``NUM_THREADS=7``, from 05:56:
+
+.. code-block:: text
+
+   79,457  51,835  49,510  17,297  7,119  4,106  2,626  1,969  1,630  1,302  571  408  343  298  298
+   195  154  153  121  94  72  44  44  44  44  44  12  12  3  3  3  3  1  1  1 ...
+
+Each pass gave the count of the 4-thread run up to the fourteenth, so the thread count does not change the route. From the 43rd pass one met1 short is left, and the router's passes from the 51st on sweep the whole die in large tiles (35 minutes for the 51st, against seconds for the small passes between). At 10:01 the run was still in that state after 50 passes, with no database written, and it was ended with the session. The base's route converged after 46 passes on a layout that this one follows closely, so the strip is expected to route, but it has not, and the short was not located.

@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The ECO stage has not yet finished on it: its detailed route stopped twice on router errors (DRT-0352, then DRT-1010), and the stage now works round both (`runs/eco-stage.rst`) but has not completed a run. The final stage was therefore run on the route itself, and sign-off read that layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. No view set or full sign-off run of the current design exists yet. The strip revision now overflows by 405 after the tree (`runs/place-strip-chains.rst`); its detailed route followed the base's pass for pass to 298 markers after fourteen passes and was stopped. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`): its router stopped on wires that it misreads as diagonal (DRT-1010) and on pins without access (DRT-1231), and its repairs saw no wire on the nets that they changed. The stage now routes again every net whose wires carry an extended point, which ended the DRT-1010 stops, gives blocked cells room and restarts the router, estimates changed nets from placement, and balances core_clk on the extracted route first (26 buffers, 0.368 ns expected). Its sixth run was at 1,886 router markers after eleven passes when these figures were taken, and had not finished. The strip revision's detailed route with 7 threads reached one met1 short after 43 passes and had not cleared it after 50 (`runs/place-strip-chains.rst`), so it has no routed layout yet. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,10 +33,10 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | 0.307 ns and 3.432 ns at the tree stage of the base (83a4ca1), SRAM clock pins included, and 0.318 ns and 3.488 ns on the strip revision (acc2cb7); not yet measured on a final layout (clean run: 0.831 and 4.734 ns) | `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included (open); tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs on the route's final stage (flow a5e32c1/8a6937f, check at 0cea97b, `runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical, core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 298 markers after 14 passes, stopped; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip acc2cb7 |
+| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 1 met1 short from the 43rd pass to the 50th, 7 threads, not finished; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip c55515b on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
 | Antennas | none | route: 152 nets, worst ratio 850 at met3 (clean run: 177) | sign-off antenna check on the route, flow a5e32c1/8a6937f |
 | Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f |
 | Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f |
@@ -61,10 +61,11 @@ Closed: the first full pass and its clean `make signoff` run, the specification 
 
 Open (the items with a key are listed in `signoff/pending`):
 
-- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route was stopped at 298 markers after fourteen passes, so it has no routed layout yet.
-- Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not finished a run: its detailed route stopped on congested guides (DRT-0352) and then on wires that the router read as diagonal (DRT-1010, 62 nets). The stage now allows congestion in its antenna repair, inserts diodes only, and takes the wires of the nets that the router names and routes again; that version has not yet completed.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in 43 passes and had not cleared it after 50, so it has no routed layout yet.
+- Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair; its sixth run was still routing in detail.
+- core_clk's skew on the base's route is 0.644 ns at the slow corner, over the 0.4 ns budget, with insertion 3.925 ns within its 4.0 ns (`runs/clock-balance-route.rst`). The tree stage, on placement estimates, had 0.307 ns. The ECO stage's balance, the first attempt, has not been measured on a routed layout. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
+- The ECO stage's pin access check, ahead of the router, found none of the four cells that the router then named with DRT-1231, so each such stop costs a start of the router.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
-- The project's clock check (`scripts/clock_skew.tcl`) estimates wires from the placement and reads no SPEF, so on the final layout it repeats the tree stage's skew and insertion (0.307 and 3.432 ns) instead of measuring the routed clock nets. Sign-off's clocks check reads the extracted layout and passes (port registers, clock slew), but does not report skew and insertion. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
 - No view set, full `make signoff` or release run of the current design exists, and the strip revision's pin comparison has run on the floorplans only.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
 - The same enable as mutant 109 on `w_held_x` passes every bench run with 1 cycle to spare and has no proof. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
