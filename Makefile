@@ -185,7 +185,7 @@ clean-flow:
 hold-check:
 	$(call stage,hold_check,OUT=build/hold_check scripts/hold_check.sh)
 
-# Proof that detect never reads nu after a reload since its update began
+# Proof that detect never reads nu or w after a reload since its update began
 .PHONY: nu-hold-proof
 nu-hold-proof:
 	$(call stage,nu_hold_proof,OUT=build/nu_hold formal/nu_hold.sh)

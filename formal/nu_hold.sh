@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 rtl=${RTL_DIR:-rtl}
 out=${OUT:-build/nu_hold}
-properties=${PROPERTIES:-source reload}
+properties=${PROPERTIES:-source reload w_reload}
 files="htd_sync htd_clock_gate htd_sram_256x32 htd_booth htd_csa_tree htd_bitlen htd_pass htd_det_corr htd_det_engine htd_detect"
 
 fail() {
@@ -30,6 +30,7 @@ for property in $properties; do
   case $property in
     source) define="-D NU_SOURCE"; engine="pdr -v" ;;
     reload) define=""; engine="scorr; reach -v -r -B 2000000 -F 100000 -T 3000" ;;
+    w_reload) define="-D W_RELOAD"; engine="scorr; reach -v -r -B 2000000 -F 100000 -T 3000" ;;
     *) fail "unknown property $property" ;;
   esac
 
@@ -80,7 +81,7 @@ for property in $properties; do
     write_aiger -I -B -zinit -no-startoffset $out/$property.aig
   " || fail "yosys failed on $property, see $out/$property.log"
 
-  # Prove the source property by IC3 and the reload property by BDD reachability
+  # Prove the source property by IC3 and the reload properties by BDD reachability
   # The pass counters run for hundreds of cycles, which IC3 did not close in
   # half an hour, while the reachable set of the cut model fits in small BDDs.
   # Dynamic reordering stays off because ABC crashed with it on a model of a

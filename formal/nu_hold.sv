@@ -20,6 +20,9 @@ module htd_nu_hold_proof (
   input logic [3:0][15:0]    t_row,
   input logic [3:0][31:0]    mag,
   input logic [3:0]          nonpositive,
+  input logic                write_en,
+  input logic                write_first,
+  input logic [3:0][31:0]    write_data,
   input logic                res_tready,
   input logic [15:0]         cfg_rx_thr,
   input logic [127:0]        cfg_tgt_thr,
@@ -66,20 +69,22 @@ module htd_nu_hold_proof (
   end
 
 `ifdef NU_SOURCE
-  // Check that nu changes only at the edge that ends position 2
+  // Check that nu and w change only at the edge that ends position 2
   logic       started = 1'b0;
   logic       reload_before;
   logic [9:0] nu_before;
+  logic [9:0] w_before;
 
   always_ff @(posedge clk) begin
     started       <= 1'b1;
     reload_before <= u_pass.pos == 9'd2;
     nu_before     <= nu_x;
+    w_before      <= w_x;
   end
 
   always_comb begin
     if (started && !reload_before) begin
-      assert (nu_x == nu_before);
+      assert (nu_x == nu_before && w_x == w_before);
     end
   end
 
@@ -127,6 +132,9 @@ module htd_nu_hold_proof (
     .t_row        (t_row),
     .mag          (mag),
     .nonpositive  (nonpositive),
+    .write_en     (write_en),
+    .write_first  (write_first),
+    .write_data   (write_data),
     .pass_start   (pass_start),
     .pass_update  (pass_update),
     .pass_sh      (pass_sh),
@@ -185,7 +193,6 @@ module htd_nu_hold_proof (
     .reseed_q     (reseed_q),
     .reseed_sum   (reseed_sum),
     .res_busy     (res_busy),
-    .u_index      (),
     .u_m          (u_m),
     .u_x          (u_x),
     .tbuf_we      (),
@@ -218,6 +225,42 @@ module htd_nu_hold_assert (
 
   // Check every read of the held exponent
 `ifndef NU_SOURCE
+`ifndef W_RELOAD
+  always_comb begin
+    if (read) begin
+      assert (!stale);
+    end
+  end
+`endif
+`endif
+
+endmodule
+
+module htd_w_hold_assert (
+  input logic clk,
+  input logic begin_update,
+  input logic reload,
+  input logic read
+);
+
+  // Mark a new w in the mutant's register since the last update began
+  // Count a reload one edge late, when the mutant's register takes the new
+  // w_x. The last read of w can fall in the first cycle of the new w_x, while
+  // that register still holds the old one.
+  logic reloaded;
+  logic stale;
+
+  always_ff @(posedge clk) begin
+    reloaded <= reload;
+    if (reloaded) begin
+      stale <= 1'b1;
+    end else if (begin_update) begin
+      stale <= 1'b0;
+    end
+  end
+
+  // Check every read of the held exponent
+`ifdef W_RELOAD
   always_comb begin
     if (read) begin
       assert (!stale);
@@ -232,6 +275,13 @@ bind htd_det_engine htd_nu_hold_assert u_nu_hold_assert (
   .begin_update (begin_update),
   .reload       (htd_nu_hold_proof.u_pass.pos == 9'd2),
   .read         (state == C2_DONE && c_positive)
+);
+
+bind htd_det_engine htd_w_hold_assert u_w_hold_assert (
+  .clk          (clk),
+  .begin_update (begin_update),
+  .reload       (htd_nu_hold_proof.u_pass.pos == 9'd2),
+  .read         (state == RX_NU_DONE || state == T1_DONE)
 );
 
 (* blackbox *)

@@ -142,4 +142,19 @@ Each property was seen to fail on a broken copy of the RTL. With nu loaded at po
 
 The same hold enable was inverted by hand for two other registers of the block. For ``s_x`` the bench fails in 4 of 12 runs (workload, target_midstream, scale_steps and clipped_texture), because the ``T2_DONE`` step of target 7 reads s at cycle 276, after the next pass values have arrived (2,339 of 35,840 s reads differ in the hold check). For ``w_held_x`` all 12 runs pass. Its last read, ``T1_DONE`` of target 7, is at cycle 270, one cycle before the mutant's register could change, so that mutant is equivalent by the same timing but has no margin, and the proof above does not cover it.
 
-Not checked: the sign-off mutant run at 3cd8153 (``--only mutants``, default seed, 517 s) drew neither this mutant nor its siblings, so the sign-off tool's own verdict on them was not reproduced, and no seed was searched for one that draws them. The ``source`` property is proved for ``nu_x`` only. ``nu_m`` is loaded in the same statement, so the mutant of ``nu_held_m``'s enable is equivalent by the same argument, but no proof was run for it. The proof rests on the cut points named above.
+A third property of the same proof, ``w_reload``, covers ``w_held_x``. It is proved on the same cut model, with the same cut points and the same BDD reachability, and it states that no read of ``w_held_x`` (``RX_NU_DONE`` and ``T1_DONE``) follows a reload of ``w_x`` that the mutant's register could have taken since the update began. That register copies ``w_x`` one edge late, so the check counts a reload from the cycle after position 2, not from position 2 as for nu. The ``source`` property now also checks that ``w_x`` changes only at the edge that ends position 2. Together the two mean that the held register and the mutant's register agree at every read of w. Before the proof would elaborate, its top had to follow two port changes of the RTL (9875e2a and de235ba): ``htd_detect`` no longer has ``u_index``, and the write enable, first write and write data that pass control sums are now free inputs, which only widens the behaviour. You can run it with ``make nu-hold-proof``. On the RTL of 57f2306, ``formal/nu_hold.sh`` took 3 min 8 s for all three properties (``reload`` 42.78 s, ``w_reload`` 119.87 s):
+
+.. code-block:: text
+
+   /tmp/formal-w/nu_hold/w_reload: i/o = 1516/    1  lat =   90  and =   1208  lev = 23
+   PASS w_reload: The miter is proved unreachable after 1617 iterations.  Time =   119.87 sec
+
+The property was seen to fail on a copy of the RTL in which pass control raises ``pass_start`` one cycle later (``pos == 9'd3`` in place of ``pos == 9'd2``), so that every read of w comes one cycle later. It fails in frame 816 after 80.71 s of ABC time:
+
+.. code-block:: text
+
+   FAIL w_reload (exit 0): ... Output 0 of miter "/tmp/formal-w/nu_hold_bad/w_reload" was asserted in frame 816.
+
+On that copy ``reload`` still passes (78.85 s), because the last read of nu has 4 cycles to spare on the unchanged RTL. A check of w that counts the reload from position 2 itself, as for nu, fails in frame 815 on the unchanged RTL. The last read of w therefore does fall in the first cycle of the new ``w_x``, and the proof holds with no cycle to spare.
+
+Not checked: the sign-off mutant run at 3cd8153 (``--only mutants``, default seed, 517 s) drew neither this mutant nor its siblings, so the sign-off tool's own verdict on them was not reproduced, and no seed was searched for one that draws them. The ``source`` property is proved for ``nu_x`` and ``w_x`` only. ``nu_m`` and ``w_m`` are loaded in the same statement, so the mutants of the enables of ``nu_held_m`` and ``w_held_m`` are equivalent by the same argument, but no proof was run for them. The proof rests on the cut points named above.

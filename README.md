@@ -91,7 +91,7 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 | `make groute` | global route of the placement before the tree, for floorplan studies |
 | `make congestion` | the global-route congestion map of a placement by layer, direction, area and unit, with a picture (`scripts/congestion_map.tcl`, `scripts/congestion_map.py`) |
 | `make route`, `make eco` | detailed routing, which stops while global routing overflows (the router's own gcell grid, stored in `5_1_grt.odb`) or setup misses by more than 5% of the period (`ROUTE_STUDY=1` routes anyway, two passes), and the ECO stage on the routed database |
-| `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 |
+| `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 and of the w exponent hold |
 | `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
 
