@@ -143,4 +143,4 @@ The fifth run (0cea97b) was stopped by hand during its repairs, since its pin ac
 
 The clock balance gave the 26 buffers of its trial, and hold repair then found 26 endpoints where the fourth run had found 1. The check ahead of the router found no standard-cell pin without a preferred access point, yet the router named four, two of them the same as in the fourth run, about 13 minutes into its first pass: the check reads something other than what the router needs, and it is a weakness of the stage that it cost a start of the router. The retry padded the four cells, moved nine, and started the router again. No DRT-1010 came.
 
-Its router markers after each pass since: 90,022, 57,592, 54,894, 20,623, 9,623, 5,865, 4,110, 3,567, 3,289, 2,860, 1,886 (pass 11, at 10:01). The base's own detailed route from no wires had 79,457 after its first pass and 1,630 after its ninth, so the ECO's first pass left as many markers as a route from scratch; whether the router rips up more than the 14,346 nets without wires was not traced. The run had not finished when this record was written, so its layout, extraction and misses after the ECO are not known.
+Its router markers after each pass since: 90,022, 57,592, 54,894, 20,623, 9,623, 5,865, 4,110, 3,567, 3,289, 2,860, 1,886, 1,538, 1,364, 1,290, 1,232 (pass 15, at 11:11). The later passes took 10 to 25 minutes each. The base's own detailed route from no wires had 79,457 after its first pass and 1,630 after its ninth, so the ECO's first pass left as many markers as a route from scratch; whether the router rips up more than the 14,346 nets without wires was not traced. The run had not finished when this record was written, so its layout, extraction and misses after the ECO are not known.

@@ -101,5 +101,5 @@ strip revision with the routability mode's cap at 0.63: detailed route (stopped 
 base: final stage on the converged route (no ECO) and sign-off in parts,sign-off (--only layout; timing; logic; lvs; drc),a5e32c1 route with 8a6937f final stage (NUM_THREADS=10),-1.2279,-4.571,0.0228,842,"routing, DRC and LVS pass; 152 antenna nets",892410,signoff-route.rst
 base: project clock check reading the extracted SPEFs of the route's final stage,clock tree on the final layout,a5e32c1 route with 8a6937f final stage; check of 0cea97b,-1.223,not read,0.028,842,not run; core_clk skew 0.644 ns at slow over 0.4 ns,892410,clock-balance-route.rst
 base: ECO stage fourth run,ECO (repair and detailed route),0abb8b7 (NUM_THREADS=8),-1.223,-4.442,0.030,842,stopped with DRT-1231 on 2 pins in the first pass,892410,eco-stage.rst
-base: ECO stage sixth run,ECO (clock balance; repair and detailed route),0f98ede (NUM_THREADS=8),-1.223,-4.442,not read,842,"1,886 router markers after pass 11; not finished",892410,eco-stage.rst
-strip revision with the routability mode's cap at 0.63: detailed route with 7 threads,detailed route,c55515b route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1 met1 short from pass 43 to pass 50; not finished",892410,place-strip-chains.rst
+base: ECO stage sixth run,ECO (clock balance; repair and detailed route),0f98ede (NUM_THREADS=8),-1.223,-4.442,not read,842,"1,232 router markers after pass 15; not finished",892410,eco-stage.rst
+strip revision with the routability mode's cap at 0.63: detailed route with 7 threads,detailed route,c55515b route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1 met1 short from pass 43 to pass 54; not finished",892410,place-strip-chains.rst

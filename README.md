@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`): its router stopped on wires that it misreads as diagonal (DRT-1010) and on pins without access (DRT-1231), and its repairs saw no wire on the nets that they changed. The stage now routes again every net whose wires carry an extended point, which ended the DRT-1010 stops, gives blocked cells room and restarts the router, estimates changed nets from placement, and balances core_clk on the extracted route first (26 buffers, 0.368 ns expected). Its sixth run was at 1,886 router markers after eleven passes when these figures were taken, and had not finished. The strip revision's detailed route with 7 threads reached one met1 short after 43 passes and had not cleared it after 50 (`runs/place-strip-chains.rst`), so it has no routed layout yet. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`): its router stopped on wires that it misreads as diagonal (DRT-1010) and on pins without access (DRT-1231), and its repairs saw no wire on the nets that they changed. The stage now routes again every net whose wires carry an extended point, which ended the DRT-1010 stops, gives blocked cells room and restarts the router, estimates changed nets from placement, and balances core_clk on the extracted route first (26 buffers, 0.368 ns expected). Its sixth run was at 1,232 router markers after fifteen passes when these figures were taken, and had not finished. The strip revision's detailed route with 7 threads reached one met1 short after 43 passes and had not cleared it after 54 (`runs/place-strip-chains.rst`), so it has no routed layout yet. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included (open); tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs on the route's final stage (flow a5e32c1/8a6937f, check at 0cea97b, `runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical, core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 1 met1 short from the 43rd pass to the 50th, 7 threads, not finished; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip c55515b on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
+| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 1 met1 short from the 43rd pass to the 54th, 7 threads, not finished; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip c55515b on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
 | Antennas | none | route: 152 nets, worst ratio 850 at met3 (clean run: 177) | sign-off antenna check on the route, flow a5e32c1/8a6937f |
 | Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f |
 | Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f |
@@ -61,7 +61,7 @@ Closed: the first full pass and its clean `make signoff` run, the specification 
 
 Open (the items with a key are listed in `signoff/pending`):
 
-- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in 43 passes and had not cleared it after 50, so it has no routed layout yet.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in 43 passes and had not cleared it after 54, so it has no routed layout yet.
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair; its sixth run was still routing in detail.
 - core_clk's skew on the base's route is 0.644 ns at the slow corner, over the 0.4 ns budget, with insertion 3.925 ns within its 4.0 ns (`runs/clock-balance-route.rst`). The tree stage, on placement estimates, had 0.307 ns. The ECO stage's balance, the first attempt, has not been measured on a routed layout. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
 - The ECO stage's pin access check, ahead of the router, found none of the four cells that the router then named with DRT-1231, so each such stop costs a start of the router.
