@@ -103,11 +103,19 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)
 	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
 
 # The ECO repairs timing, slews and loads on the extracted route, then
-# antennas, and routes the changed nets in detail again.
+# antennas (flow/eco.tcl), and routes the changed nets in detail again
+# (flow/eco_route.tcl). Where the router stops on a pin without access or a
+# diagonal wire, eco_route.tcl mends the database, writes a retry database
+# and exits with status 3, and the router starts again in a new process, at
+# most six times.
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc $(SETUP)
-	$(call stage,5_eco,$(OPENROAD) flow/eco.tcl)
+$(FLOW_DIR)/5_eco_placed.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl constraints/func.sdc $(SETUP)
+	$(call stage,5_eco_placed,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_placed.odb flow/eco_route.tcl flow/eco_procs.tcl constraints/func.sdc $(SETUP)
+	@rm -f $(FLOW_DIR)/5_eco_retry.odb $(FLOW_DIR)/5_eco_retry.txt
+	$(call stage,5_eco,(for attempt in 1 2 3 4 5 6; do $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 3))
 
 # The finishing stage writes the database, DEF, netlist, SPEF and SDCs, and
 # the GDS last, so the GDS stands for the whole stage.

@@ -1,0 +1,151 @@
+# Routed-database ECO: detailed routing of the repaired placement
+#
+# Reads 5_eco_placed.odb from flow/eco.tcl, or the retry database that an
+# earlier attempt of this stage wrote, routes it in detail to convergence,
+# and writes 5_eco.odb with its extraction and timing report.
+#
+# The router keeps every net that still has its wires and routes only the
+# rest in its first three passes. Where it stops on a pin that it finds
+# without access point (DRT-1231) or on a wire that it reads as diagonal
+# (DRT-1010), this script mends the database, writes it as
+# 5_eco_retry.odb and exits with status 3, and the make rule starts it again
+# in a new process. A retry inside one process routed every net from
+# scratch instead: in the sixth run of the ECO stage the second call of the
+# router left 90,022 markers after its first pass, more than the route stage's
+# 78,595, and took 11.6 minutes a pass at 8 threads, where the first call had
+# moved through its first pass at about a sixth of that rate.
+#
+# DRT-1231 on an untouched net: the router takes a pin's terminal from where
+# the net's wire meets it, and needs one of the pin's access points inside
+# the same routing window. It computes the access points again on the
+# routed database, and they need not be the ones that the wire was drawn
+# to: on the converged base route, read back unchanged, it stopped on
+# cfg_tgt_thr[92]'s SCE pin, whose net was routed. The net then loses its
+# wires (the remedy of the tool's notes on ECOs); a cell whose pin is named
+# a second time also gets a site of room on either side.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+set placed $flow_dir/5_eco_placed.odb
+set retry_db $flow_dir/5_eco_retry.odb
+set retry_log $flow_dir/5_eco_retry.txt
+set max_attempts 6
+
+# Attempts so far, one line each: attempt number, what was named, name
+set history {}
+if {[file exists $retry_db] && [file exists $retry_log]} {
+  set in [open $retry_log]
+  set history [split [string trim [read $in]] "\n"]
+  close $in
+  set start $retry_db
+} else {
+  file delete -force $retry_db $retry_log
+  set start $placed
+}
+set attempt 1
+foreach line $history {
+  set attempt [expr {max($attempt, [lindex $line 0] + 1)}]
+}
+if {$attempt > $max_attempts} {
+  error "detailed routing stopped $max_attempts times on pins without access or diagonal wires"
+}
+
+step "Read the repaired placement ([file tail $start], attempt $attempt)"
+load_stage $start
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set extended [nets_with_extended_points $block]
+foreach net $extended {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "wire extensions: [llength $extended] nets lose their wires"
+
+step "Route in detail"
+set report $flow_dir/5_eco_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+set text [utl::teeStringEnd]
+
+if {$failed} {
+  set nets [dict create]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+      dict set nets $name diagonal
+    }
+    if {[regexp {DRT-1231\] Pin (.+)/([^/]+) does not have access point} $line -> inst_name pin_name]} {
+      lappend pins [list $inst_name $pin_name]
+    }
+  }
+  if {[dict size $nets] == 0 && [llength $pins] == 0} {
+    error "detailed routing stopped: $message"
+  }
+  set out [open $retry_log a]
+  set pad {}
+  foreach pair [lsort -unique $pins] {
+    lassign $pair inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "detailed routing named cell $inst_name, which is not in the design"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed routing named pin $inst_name/$pin_name, which has no net"
+    }
+    dict set nets [[$iterm getNet] getName] access
+    foreach line $history {
+      if {[lindex $line 1] eq "pin" && [lindex $line 2] eq "$inst_name/$pin_name"} {
+        lappend pad $inst
+        break
+      }
+    }
+    puts $out [list $attempt pin "$inst_name/$pin_name"]
+  }
+  dict for {name kind} $nets {
+    if {$kind eq "diagonal"} {
+      puts $out [list $attempt net $name]
+    }
+  }
+  close $out
+  set destroyed 0
+  dict for {name kind} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "detailed routing named net $name, which is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "detailed routing stopped (attempt $attempt): [llength [lsort -unique $pins]] pins without\
+    access, [dict size $nets] nets named, $destroyed lose their wires"
+  if {[llength $pad]} {
+    free_pin_access [lsort -unique $pad]
+  }
+  write_db $retry_db
+  exit 3
+}
+count_markers $report
+
+step "Check antennas"
+check_antennas -report_file $flow_dir/5_eco_antenna.rpt
+
+step "Write the repaired database"
+global_connect
+write_db $flow_dir/5_eco.odb
+
+step "Extract the repaired layout"
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+extract_corners after
+report_misses after
+set report $flow_dir/5_eco_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+foreach corner $corners {
+  report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $report
+}
