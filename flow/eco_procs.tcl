@@ -46,6 +46,9 @@ proc unwire_changed_cells {before} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[string match FILLER_* $name]} {
+      continue
+    }
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
