@@ -130,17 +130,19 @@ filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement -verbose
 
-# Take out the wires that the antenna repair drew
-# To check a net that has no detailed wires, the antenna repair draws its
-# wires from the global route, and it leaves them in the database. The
-# detailed router then took them for routing to keep: the placed database
-# of the sixth run of this stage had wires on 11,958 nets of changed cells
-# (the one compared with the route, _000009_, ran up to met3 where the route
-# had it on met1 and met2), and the router, which routes only unwired nets
-# in its first passes, counted 1,683,634 markers 60% into its first pass and
-# named pins without access that it reached through them. Every net on a
-# cell that the ECO added, resized or moved loses those wires here, against
-# the cell states of the route.
+# Take out the wires that reappear on changed nets
+# Between the unwiring above and this point, wires that are not the route's
+# reappear on the unwired nets: the placed database of the sixth run
+# of this stage had wires on 11,958 nets of changed cells (the one compared
+# with the route, _000009_, ran up to met3 where the route had it on met1 and
+# met2). The global route's incremental end and the antenna repair, which
+# checks nets on their wires, are the steps in between that write wires;
+# which one drew them was not traced. The detailed router took them for routing
+# to keep: it routes only unwired nets in its first passes, and counted
+# 1,683,634 markers 60% into its first pass and named pins without access
+# that it reached through them. Every net on a cell that the ECO added,
+# resized or moved loses its wires here, against the cell states of the
+# route.
 lassign [unwire_changed_cells $routed_states] changed unwired
 puts "ahead of detailed routing: $changed cells added, resized or moved, $unwired nets without wires"
 write_db $flow_dir/5_eco_placed.odb
