@@ -144,3 +144,28 @@ The fifth run (0cea97b) was stopped by hand during its repairs, since its pin ac
 The clock balance gave the 26 buffers of its trial, and hold repair then found 26 endpoints where the fourth run had found 1. The check ahead of the router found no standard-cell pin without a preferred access point, yet the router named four, two of them the same as in the fourth run, about 13 minutes into its first pass: the check reads something other than what the router needs, and it is a weakness of the stage that it cost a start of the router. The retry padded the four cells, moved nine, and started the router again. No DRT-1010 came.
 
 Its router markers after each pass since: 90,022, 57,592, 54,894, 20,623, 9,623, 5,865, 4,110, 3,567, 3,289, 2,860, 1,886, 1,538, 1,364, 1,290, 1,232 (pass 15, at 11:11). The later passes took 10 to 25 minutes each. The base's own detailed route from no wires had 79,457 after its first pass and 1,630 after its ninth, so the ECO's first pass left as many markers as a route from scratch; whether the router rips up more than the 14,346 nets without wires was not traced. The run had not finished when this record was written, so its layout, extraction and misses after the ECO are not known.
+
+Sixth run, ended; why its router did not keep the route
+--------------------------------------------------------
+
+The sixth run ended with the session that started it, after pass 15. Its first pass had left more markers than the route stage's own first pass from no wires (90,022 against 78,595 in ``route.log``, with the same breakdown by layer), and each pass took as long as one of the route stage's, so the router had routed every net again. Three things were read to find out why.
+
+A test run of the router on the converged route itself (``detailed_route -droute_end_iter 1`` on ``5_route.odb`` with every net wired, 14 threads, nothing changed) moved through its first pass with no marker (``Completing 70% with 0 violations`` after 37 s). The router therefore keeps the wires that it reads and routes only unwired nets in its first three passes. It nevertheless stopped on a pin of a net that had kept its wires:
+
+.. code-block:: text
+
+   routed nets at start: 135595
+   [ERROR DRT-1231] Pin cfg_tgt_thr\[92\]$_DFF_PN1_/SCE does not have access point
+
+The router takes a routed net's terminal from where its wire meets the pin and needs one of the pin's access points, which it computes again on the routed database, inside the same routing window. Those need not be the points that the wire was drawn to.
+
+The stage was then split in two at 2cb0d2d: ``flow/eco.tcl`` repairs and writes ``5_eco_placed.odb``, and ``flow/eco_route.tcl`` routes it in detail and, where the router stops, mends the database, writes a retry database and exits with status 3, so that ``make eco`` starts the router again in a new process. The sixth run's retry had been the second call of the router in one process. Three attempts on the sixth run's placed database (``NUM_THREADS=8``) took 8.5, 10 and 11 minutes, each to the end of the first pass; they counted 820,443 markers 30% into it (attempt 2) and 1,683,634 60% into it (attempt 3), and named 4, 2 and 6 new pins without access. They were stopped by hand.
+
+The placed database was compared with the route by cell states (master, place, orientation) and wires:
+
+.. code-block:: text
+
+   {'moved': 3569, 'master': 2166, 'new': 1919}
+   wired 134196 wired nets on changed cells 11958
+
+The stage had taken the wires of the nets of every changed cell (13,405 nets), yet 11,958 of them had wires again when it wrote the database, and the one compared with the route, ``_000009_``, ran up to met3 where the route had it on met1 and met2. The global route's incremental end and the antenna repair are the steps in between that write wires; which of them drew these was not traced. The router took them for routing to keep. Since 24b7b4d the stage takes the wires of every net on a changed cell once more, against the cell states of the route, just before it writes the placed database.
