@@ -4,18 +4,17 @@
 # earlier attempt of this stage wrote, routes it in detail to convergence,
 # and writes 5_eco.odb with its extraction and timing report.
 #
-# The router keeps every net that still has its wires and routes only the
-# rest in its first three passes. Where it stops on a pin that it finds
-# without access point (DRT-1231) or on a wire that it reads as diagonal
-# (DRT-1010), this script mends the database, writes it as
+# The router starts from the global route's guides (see below for the
+# option that keeps the unchanged nets' wires). Where it stops on a pin that
+# it finds without access point (DRT-1231) or on a wire that it reads as
+# diagonal (DRT-1010), this script mends the database, writes it as
 # 5_eco_retry.odb and exits with status 3, and the make rule starts it again
-# in a new process. A retry inside one process routed every net from
-# scratch instead: in the sixth run of the ECO stage the second call of the
-# router left 90,022 markers after its first pass, more than the route stage's
-# 78,595, and took 11.6 minutes a pass at 8 threads, where the first call had
-# moved through its first pass at about a sixth of that rate.
+# in a new process, from the mended database. In the sixth run of the ECO
+# stage, where the retry was a second call of the router in the same
+# process, that call's first pass left 90,022 markers, as many as a route
+# from no wires; why was not traced, and a new process avoids the question.
 #
-# DRT-1231 on an untouched net: the router takes a pin's terminal from where
+# DRT-1231 on a routed net: the router takes a pin's terminal from where
 # the net's wire meets it, and needs one of the pin's access points inside
 # the same routing window. It computes the access points again on the
 # routed database, and they need not be the ones that the wire was drawn
@@ -57,11 +56,35 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set extended [nets_with_extended_points $block]
-foreach net $extended {
-  odb::dbWire_destroy [$net getWire]
+# Keep the unchanged nets' wires, or route every net again
+# With ECO_ROUTE_KEEP_WIRES=1 the router keeps the wires of every net that
+# the repairs left alone and routes the rest in its first three passes. On
+# the base's ECO (7,654 cells added, resized or moved, 13,641 nets without
+# wires, seventh run of the stage at 24b7b4d) that left 938,544 markers after
+# the first pass, against 78,595 for a route from no wires, with 397,773
+# met2 shorts, and the second pass, which keeps those wires too, had taken
+# off only 2% of them by its 60%: the changed cells lie all over the die,
+# under wires that their pins now need. So by default every signal net
+# loses its wires and the router starts from the global route's guides, as
+# the tool's notes on ECOs also give ("destroying every wire and keeping the
+# guides").
+if {[setting ECO_ROUTE_KEEP_WIRES 0]} {
+  set extended [nets_with_extended_points $block]
+  foreach net $extended {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "wire extensions: [llength $extended] nets lose their wires"
+} else {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  puts "every signal net loses its wires: $unwired nets"
 }
-puts "wire extensions: [llength $extended] nets lose their wires"
 
 step "Route in detail"
 set report $flow_dir/5_eco_drc.rpt
