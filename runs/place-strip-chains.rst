@@ -146,4 +146,6 @@ The same global route (``5_1_grt.odb`` of the capped placement above) was routed
    79,457  51,835  49,510  17,297  7,119  4,106  2,626  1,969  1,630  1,302  571  408  343  298  298
    195  154  153  121  94  72  44  44  44  44  44  12  12  3  3  3  3  1  1  1 ...
 
-Each pass gave the count of the 4-thread run up to the fourteenth, so the thread count does not change the route. From the 43rd pass one met1 short is left, and the router's passes from the 51st on sweep the whole die in large tiles (35 minutes for the 51st, against seconds for the small passes between). At 11:02 the run was still in that state after 54 passes, with no database written, and it was ended with the session. The base's route converged after 46 passes on a layout that this one follows closely, so the strip is expected to route, but it has not, and the short was not located.
+Each pass gave the count of the 4-thread run up to the fourteenth, so the thread count does not change the route. From the 43rd pass one met1 short is left, and the router's passes from the 51st on sweep the whole die in large tiles (35 minutes for the 51st, against seconds for the small passes between). At 11:02 the run was still in that state, with no database written, and it was ended with the session. Its log, read again later, shows that it had by then run to its 59th pass (passes 54 to 56 skipped, 57 to 59 each at one met1 short) and was 50% into its 60th, a stubborn-tiles pass of 43 minutes so far. The base's route converged after 46 passes on a layout that this one follows closely, so the strip is expected to route, but it has not, and the short was not located.
+
+A rerun of the same route (same commit, global route and ``NUM_THREADS=7``) from 11:40 the next day gave the first run's markers pass for pass (79,457, 51,835, 49,510, 17,297, 7,119, 4,106, 2,626, 1,969, 1,630 after the ninth pass, at 13:24). It was stopped then by hand, to give its cores to the base's ECO routing, so the strip revision still has no routed layout.
