@@ -169,3 +169,31 @@ The placed database was compared with the route by cell states (master, place, o
    wired 134196 wired nets on changed cells 11958
 
 The stage had taken the wires of the nets of every changed cell (13,405 nets), yet 11,958 of them had wires again when it wrote the database, and the one compared with the route, ``_000009_``, ran up to met3 where the route had it on met1 and met2. The global route's incremental end and the antenna repair are the steps in between that write wires; which of them drew these was not traced. The router took them for routing to keep. Since 24b7b4d the stage takes the wires of every net on a changed cell once more, against the cell states of the route, just before it writes the placed database.
+
+Seventh run: the repairs again, and the router keeping the route's wires
+------------------------------------------------------------------------
+
+The repairs of 24b7b4d (``flow/eco.tcl``, ``NUM_THREADS=8``, on the converged route, 12:12 to 12:32) repeated the sixth run's figures, and the new last step took the wires of every net of a changed cell:
+
+.. code-block:: text
+
+   wns max -1.223   tns max -4.442   slew violations 12466, capacitance violations 80   (extracted, before)
+   clock balance: 26 buffers at 27 clock inputs, 2 inputs short of the window; expected arrivals from 3.557 to 3.925 ns, skew 0.368 ns
+   [INFO RSZ-0034] Found 2551 slew violations.
+   [INFO RSZ-0039] Resized 2165 instances.
+   [INFO RSZ-0038] Inserted 232 buffers in 2494 nets.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.
+   [INFO GRT-0015] Inserted 1634 diodes.
+   ahead of detailed routing: 7654 cells added, resized or moved, 13641 nets without wires
+
+``flow/eco_route.tcl`` then routed it keeping the wires of the other nets (the behaviour of 24b7b4d, now ``ECO_ROUTE_KEEP_WIRES=1``). The first pass took 28 minutes, with no stop on a pin, and left 938,544 markers:
+
+.. code-block:: text
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        1      0   9322      0 143878      0  23327      0    577
+   Min Area             0      0  65646      0      0      0  10368      0    254
+   Short                0      6  98496     37 397773     63 126728     30  52392
+
+The second pass, which also keeps the route's wires, stood at 917,962 at its 60%, and the run was stopped by hand. The 7,654 changed cells lie all over the die, under wires of nets that the repairs left alone, and in the first three passes the router may not move those wires, so the new nets' pins are reached through them. Keeping the wires serves an ECO of a few cells, as in the tool's notes, not one of this size. Since 870988f the stage takes every signal net's wires and routes from the global route's guides, which the sixth run's second call had in effect done; ``ECO_ROUTE_KEEP_WIRES=1`` keeps the old behaviour.
