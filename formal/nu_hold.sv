@@ -70,21 +70,28 @@ module htd_nu_hold_proof (
 
 `ifdef NU_SOURCE
   // Check that nu and w change only at the edge that ends position 2
-  logic       started = 1'b0;
-  logic       reload_before;
-  logic [9:0] nu_before;
-  logic [9:0] w_before;
+  // The mantissas are read in the same steps as the exponents, so with this
+  // the reload properties cover nu_held_m and w_held_m too.
+  logic        started = 1'b0;
+  logic        reload_before;
+  logic [9:0]  nu_before;
+  logic [9:0]  w_before;
+  logic [23:0] nu_m_before;
+  logic [23:0] w_m_before;
 
   always_ff @(posedge clk) begin
     started       <= 1'b1;
     reload_before <= u_pass.pos == 9'd2;
     nu_before     <= nu_x;
     w_before      <= w_x;
+    nu_m_before   <= nu_m;
+    w_m_before    <= w_m;
   end
 
   always_comb begin
     if (started && !reload_before) begin
       assert (nu_x == nu_before && w_x == w_before);
+      assert (nu_m == nu_m_before && w_m == w_m_before);
     end
   end
 

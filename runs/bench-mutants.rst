@@ -157,4 +157,15 @@ The property was seen to fail on a copy of the RTL in which pass control raises 
 
 On that copy ``reload`` still passes (78.85 s), because the last read of nu has 4 cycles to spare on the unchanged RTL. A check of w that counts the reload from position 2 itself, as for nu, fails in frame 815 on the unchanged RTL. The last read of w therefore does fall in the first cycle of the new ``w_x``, and the proof holds with no cycle to spare.
 
-Not checked: the sign-off mutant run at 3cd8153 (``--only mutants``, default seed, 517 s) drew neither this mutant nor its siblings, so the sign-off tool's own verdict on them was not reproduced, and no seed was searched for one that draws them. The ``source`` property is proved for ``nu_x`` and ``w_x`` only. ``nu_m`` and ``w_m`` are loaded in the same statement, so the mutants of the enables of ``nu_held_m`` and ``w_held_m`` are equivalent by the same argument, but no proof was run for them. The proof rests on the cut points named above.
+Not checked: the sign-off mutant run at 3cd8153 (``--only mutants``, default seed, 517 s) drew neither this mutant nor its siblings, so the sign-off tool's own verdict on them was not reproduced, and no seed was searched for one that draws them. The proof rests on the cut points named above.
+
+The mantissas
+-------------
+
+``nu_held_m`` and ``w_held_m`` are loaded with ``nu_held_x`` and ``w_held_x`` at ``begin_update``, and the engine reads each of them in the same statements as its exponent (``C2_DONE`` of a positive correlation for nu, ``RX_NU_DONE`` and ``T1_DONE`` for w), so the ``reload`` and ``w_reload`` properties, which name the reads by the engine's state, cover them as they are. What they did not cover is the source: ``source`` checked only that ``nu_x`` and ``w_x`` change at the edge that ends position 2. It now also checks ``nu_m`` and ``w_m``, as a second assertion. ``make nu-hold-proof`` on this commit's RTL passed in 190 s (``source`` 0.08 s over 2 outputs, ``reload`` 37.88 s and ``w_reload`` 128.22 s, 1617 iterations each). On a scratch copy of the RTL whose pass control loads ``nu_m`` at position 3 instead of 2, ``source`` fails on its second output:
+
+.. code-block:: text
+
+   FAIL source (exit 0): ... Output 1 of miter "/tmp/nuh_bad/source" was asserted in frame 6.
+
+With this, the enable mutants of all four held registers of nu and w are covered by the proof.

@@ -68,7 +68,7 @@ Open (the items with a key are listed in `signoff/pending`):
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - No view set, full `make signoff` or release run of the current design exists, and the strip revision's pin comparison has run on the floorplans only.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
-- The hold of `w_held_x`, the register of mutant 109's sibling, is now proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare, and the mantissa registers `nu_held_m` and `w_held_m` have no proof of their own. The proof had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
+- The hold of `w_held_x`, the register of mutant 109's sibling, is proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare. The proof also covers the mantissa registers `nu_held_m` and `w_held_m` now. It had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed, and it still runs outside CI. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
 - The model's own checks run outside CI (`make model`, about 4 minutes).
 
