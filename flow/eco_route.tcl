@@ -38,6 +38,9 @@ if {[file exists $retry_db] && [file exists $retry_log]} {
   set history [split [string trim [read $in]] "\n"]
   close $in
   set start $retry_db
+} elseif {[setting ECO_ROUTE_RESUME ""] ne ""} {
+  file delete -force $retry_db $retry_log
+  set start [file normalize $::env(ECO_ROUTE_RESUME)]
 } else {
   file delete -force $retry_db $retry_log
   set start $placed
@@ -68,7 +71,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # loses its wires and the router starts from the global route's guides, as
 # the tool's notes on ECOs also give ("destroying every wire and keeping the
 # guides").
-if {[setting ECO_ROUTE_KEEP_WIRES 0]} {
+if {[setting ECO_ROUTE_KEEP_WIRES 0] || [setting ECO_ROUTE_RESUME ""] ne ""} {
   set extended [nets_with_extended_points $block]
   foreach net $extended {
     odb::dbWire_destroy [$net getWire]
@@ -88,6 +91,16 @@ if {[setting ECO_ROUTE_KEEP_WIRES 0]} {
 
 step "Route in detail"
 set report $flow_dir/5_eco_drc.rpt
+
+# Write a database after each pass
+# With ECO_ROUTE_SNAPSHOTS=1 the router writes drt_iter<pass>.odb into the
+# flow folder after every pass (its snapshot debug option), so that a route
+# that a stop ends can go on from its last pass, with ECO_ROUTE_RESUME set
+# to that database. A resumed route keeps every wire, as above.
+if {[setting ECO_ROUTE_SNAPSHOTS 0]} {
+  set_debug_level DRT snapshot 1
+  cd $flow_dir
+}
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $report -verbose 1} message]
 set text [utl::teeStringEnd]
