@@ -197,3 +197,16 @@ The repairs of 24b7b4d (``flow/eco.tcl``, ``NUM_THREADS=8``, on the converged ro
    Short                0      6  98496     37 397773     63 126728     30  52392
 
 The second pass, which also keeps the route's wires, stood at 917,962 at its 60%, and the run was stopped by hand. The 7,654 changed cells lie all over the die, under wires of nets that the repairs left alone, and in the first three passes the router may not move those wires, so the new nets' pins are reached through them. Keeping the wires serves an ECO of a few cells, as in the tool's notes, not one of this size. Since 870988f the stage takes every signal net's wires and routes from the global route's guides, which the sixth run's second call had in effect done; ``ECO_ROUTE_KEEP_WIRES=1`` keeps the old behaviour.
+
+Eighth and ninth runs: routing from the guides
+----------------------------------------------
+
+The eighth run routed the seventh run's placed database with the stage of 870988f, every signal wire taken out (122,238 nets), ``NUM_THREADS=14``, from 13:24. Its router met no pin without access and no diagonal wire, and its markers after each pass were:
+
+.. code-block:: text
+
+   89,858  57,442  54,181  19,886  8,654  5,359  4,253  3,616  3,003  2,698  1,888
+
+That is the sixth run's course within 1% (its tenth pass left 2,860, its eleventh 1,886), at 7.7 minutes a pass for the first three and 15 minutes from the seventh. The route stage's own route, from the global route of the same placement before the repairs, had 548 markers after its eleventh pass, so the repaired placement routes more slowly: it carries 1,634 more diodes, 258 more buffers and 2,165 larger cells. At that rate the route would not have converged before the session's stop, which ends every run without writing its database. The run was stopped by hand in its twelfth pass.
+
+Since 328ad3b the stage can have the router write a database after each pass (``ECO_ROUTE_SNAPSHOTS=1``, the router's snapshot debug option, ``drt_iter<pass>.odb`` in the flow folder), and go on from one with ``ECO_ROUTE_RESUME``, which keeps every wire and so starts where the snapshot left off. The ninth run (328ad3b, ``NUM_THREADS=15``, snapshots on, from 14:57) gave the same 89,858 markers after its first pass and wrote ``drt_iter0.odb`` (313 MB) at 15:07. Going on from a snapshot has not been tried yet.
