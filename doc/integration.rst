@@ -232,7 +232,7 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - flow at acc2cb7 (``runs/place-strip-chains.rst``)
    * - detailed routing
      - ``htd_b``
-     - one met1 short left after 43 passes, not cleared after 54; no routed layout
+     - one met1 short left after 43 passes, not cleared in the 59th; no routed layout
      - route stage of c55515b on the global route of acc2cb7 (``runs/place-strip-chains.rst``)
    * - placement density
      - ``htd_b``
