@@ -2,8 +2,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Read the global route, or a pass's database to go on from
+# ROUTE_RESUME names a database that the router wrote after a pass (see
+# ROUTE_SNAPSHOTS below); the router keeps its wires and goes on from there.
 step "Read the global route"
-load_stage $flow_dir/5_1_grt.odb
+load_stage [file normalize [setting ROUTE_RESUME $flow_dir/5_1_grt.odb]]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -52,6 +55,15 @@ step "Route in detail"
 set route_options [list -output_drc $flow_dir/5_route_drc.rpt -verbose 1]
 if {$route_study} {
   lappend route_options -droute_end_iter 1
+}
+
+# Write a database after each pass
+# With ROUTE_SNAPSHOTS=1 the router writes drt_iter<pass>.odb into the flow
+# folder after every pass (its snapshot debug option), since a stop ends a
+# route of several hours without a database.
+if {[setting ROUTE_SNAPSHOTS 0]} {
+  set_debug_level DRT snapshot 1
+  cd $flow_dir
 }
 detailed_route {*}$route_options
 
