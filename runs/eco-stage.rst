@@ -209,4 +209,10 @@ The eighth run routed the seventh run's placed database with the stage of 870988
 
 That is the sixth run's course within 1% (its tenth pass left 2,860, its eleventh 1,886), at 7.7 minutes a pass for the first three and 15 minutes from the seventh. The route stage's own route, from the global route of the same placement before the repairs, had 548 markers after its eleventh pass, so the repaired placement routes more slowly: it carries 1,634 more diodes, 258 more buffers and 2,165 larger cells. At that rate the route would not have converged before the session's stop, which ends every run without writing its database. The run was stopped by hand in its twelfth pass.
 
-Since 328ad3b the stage can have the router write a database after each pass (``ECO_ROUTE_SNAPSHOTS=1``, the router's snapshot debug option, ``drt_iter<pass>.odb`` in the flow folder), and go on from one with ``ECO_ROUTE_RESUME``, which keeps every wire and so starts where the snapshot left off. The ninth run (328ad3b, ``NUM_THREADS=15``, snapshots on, from 14:57) gave the same 89,858 markers after its first pass and wrote ``drt_iter0.odb`` (313 MB) at 15:07. Going on from a snapshot has not been tried yet.
+Since 328ad3b the stage can have the router write a database after each pass (``ECO_ROUTE_SNAPSHOTS=1``, the router's snapshot debug option, ``drt_iter<pass>.odb`` in the flow folder), and go on from one with ``ECO_ROUTE_RESUME``, which keeps every wire and so starts where the snapshot left off. The ninth run (328ad3b, ``NUM_THREADS=15``, snapshots on, from 14:57) gave the same 89,858 markers after its first pass and wrote ``drt_iter0.odb`` (313 MB) at 15:07. Its markers after each pass, to 17:12:
+
+.. code-block:: text
+
+   89,858  57,442  54,181  19,886  8,654  5,359  4,253  3,616  3,003  2,698  1,888  1,469  1,298
+
+Each pass matched the eighth run's up to the eleventh, so 14 and 15 threads give the same route. Its passes took 7 to 20 minutes, and its thirteenth database (``drt_iter12.odb``) was written at 16:59. The run was still going when these figures were taken and ends with the session. A snapshot read back has guides and wires on every net of the first 20,000 (as ``5_route.odb``), but going on from one has not been tried yet.

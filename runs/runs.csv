@@ -107,5 +107,5 @@ base: router on the converged route read back unchanged (one pass),detailed rout
 base: ECO routing split from the repairs on the sixth run's placed database (three attempts),ECO detailed route,2cb0d2d (NUM_THREADS=8),not read,not read,not read,842,"1,683,634 markers 60% into the first pass; 12 pins named with DRT-1231; stopped",892410,eco-stage.rst
 base: ECO stage seventh run with the unchanged nets' wires kept,ECO (repairs; detailed route keeping wires),24b7b4d (NUM_THREADS=8),-1.223,-4.442,not read,842,"938,544 markers after the first pass; stopped in the second",892410,eco-stage.rst
 base: ECO stage eighth run routing from the guides,ECO detailed route,870988f on the seventh run's placed database (NUM_THREADS=14),not read,not read,not read,842,"1,888 markers after eleven passes; stopped",892410,eco-stage.rst
-base: ECO stage ninth run with a database after each pass,ECO detailed route,328ad3b on the seventh run's placed database (NUM_THREADS=15),not read,not read,not read,842,"89,858 markers after the first pass; running at the stop",892410,eco-stage.rst
+base: ECO stage ninth run with a database after each pass,ECO detailed route,328ad3b on the seventh run's placed database (NUM_THREADS=15),not read,not read,not read,842,"1,298 markers after thirteen passes (database after each); running at the stop",892410,eco-stage.rst
 strip revision with the routability mode's cap at 0.63: detailed route rerun with 7 threads,detailed route,c55515b route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1,630 after nine passes, as the first run; stopped",892410,place-strip-chains.rst
