@@ -56,6 +56,12 @@ set route_options [list -output_drc $flow_dir/5_route_drc.rpt -verbose 1]
 if {$route_study} {
   lappend route_options -droute_end_iter 1
 }
+# With ROUTE_DRC_STEP=N the router also writes its markers every N passes
+# (5_route_drc.rpt-<pass>.rpt), to find where a last marker stands while
+# the route goes on.
+if {[setting ROUTE_DRC_STEP 0] > 0} {
+  lappend route_options -drc_report_iter_step [setting ROUTE_DRC_STEP 0]
+}
 
 # Write a database after each pass
 # With ROUTE_SNAPSHOTS=1 the router writes drt_iter<pass>.odb into the flow
