@@ -37,8 +37,6 @@ global_route -start_incremental
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_wns -digits 3
 
 # Protect gates on long nets
 # The SRAM inputs count here only through the gate areas of their LEF copies.
@@ -64,6 +62,39 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 puts "global route overflow after legalization: [grid_overflow]"
 
+# Repair the slews and loads that the diodes bring
+# The diodes load their nets, and nothing repaired slews after them: on the
+# base's converged detailed route 12,535 pins missed the 0.75 ns slew limit
+# at the slow corner, the worst on diodes, and the routed ECO's repair_design
+# then resized 2,165 cells and added 232 buffers all over the die. The
+# repair reads the global route's parasitics, with a margin for the
+# detailed route's detours, and its cells are legalized in turn.
+# Once parasitics are estimated, every later edit of the database marks its
+# nets for a new estimate until a repair command has run, and a repair that
+# starts with nets so marked stops (EST-0104, inconsistent parasitics state:
+# three runs of this stage stopped so, with the estimate made after the
+# setup repair's legalization). So nothing estimates parasitics between the
+# setup repair above and this point, where the antenna repair and the
+# legalization edit the database.
+# In its first run (flow/grt.tcl of this commit on the base's tree of
+# 51af4f4, NUM_THREADS=2) the repair found 7,963 slews and 66 loads over
+# the limits less the margins, resized 7,576 cells and added 1,234 buffers
+# (+1.7% area); after legalization 547 pins were over the slew limit and 3
+# over capacitance (15,112 and 57 before), setup at global route went from
+# -1.072 to -0.239 ns, and overflow from 842 to 1,048.
+step "Repair slews and loads after the diodes"
+estimate_parasitics -global_routing
+report_wns -digits 3
+puts "after antenna repair: slew violations [sta::max_slew_violation_count],\
+  capacitance violations [sta::max_capacitance_violation_count]"
+repair_design -slew_margin [setting GRT_SLEW_MARGIN 20] -cap_margin [setting GRT_CAP_MARGIN 20] -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_dir/5_route_congestion_repair.rpt
+check_placement -verbose
+puts "global route overflow after the repair: [grid_overflow]"
+
 # Fill the rows ahead of detailed routing
 # Decap cells placed after routing can land against wires, so every gap is
 # filled now. filler_placement ignores the tie cells' padding, and
@@ -81,6 +112,8 @@ estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+puts "slew violations [sta::max_slew_violation_count],\
+  capacitance violations [sta::max_capacitance_violation_count]"
 
 step "Write the global route"
 write_db $flow_dir/5_1_grt.odb
