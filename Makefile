@@ -99,8 +99,11 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl $(SETUP)
 	$(call stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl $(SETUP)
-	$(call stage,5_route,$(OPENROAD) flow/route.tcl)
+# Where the route ends with markers between two nets on equivalent input
+# pins of one cell, flow/swap_pins.tcl exchanges the pins and routes the two
+# nets again, in a process of its own; with no marker it does nothing.
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/swap_pins.tcl $(SETUP)
+	$(call stage,5_route,($(OPENROAD) flow/route.tcl && $(OPENROAD) flow/swap_pins.tcl))
 
 # The ECO repairs timing, slews and loads on the extracted route, then
 # antennas (flow/eco.tcl), and routes the changed nets in detail again

@@ -216,3 +216,17 @@ Since 328ad3b the stage can have the router write a database after each pass (``
    89,858  57,442  54,181  19,886  8,654  5,359  4,253  3,616  3,003  2,698  1,888  1,469  1,298
 
 Each pass matched the eighth run's up to the eleventh, so 14 and 15 threads give the same route. Its passes took 7 to 20 minutes, and its thirteenth database (``drt_iter12.odb``) was written at 16:59. The run was still going when these figures were taken and ends with the session. A snapshot read back has guides and wires on every net of the first 20,000 (as ``5_route.odb``), but going on from one has not been tried yet.
+
+Tenth run: going on from the ninth run's database
+-------------------------------------------------
+
+The ninth run's last database (``drt_iter12.odb``, 1,298 markers after thirteen passes) was routed on with the stage of 328ad3b, ``ECO_ROUTE_RESUME`` set to it, snapshots on and ``NUM_THREADS=8`` (a first start at 15 threads was stopped after four minutes, to give seven threads to the strip revision's route), from 17:35. The stage took the wires of the 1,162 nets whose wires carry extended points, as its resume does, and kept the rest. The router then starts its own pass schedule again from the first pass. Markers after each pass:
+
+.. code-block:: text
+
+   4,148  1,466  1,401  1,266  1,122  1,076  1,073  1,064  1,053  1,050
+     947    864    811    798    765    750    697  1,886  1,194  1,081    938
+
+So going on from a snapshot works: its first pass took 1.5 minutes, the second left 1,466 markers (13% above the ninth run's last count), and the eleventh passed below it. But the route stays near a thousand markers, and from its eighteenth pass each pass took 20 to 27 minutes of which most was one tile, with one or two threads busy (cpu 26 minutes in 22 of elapsed time). It was stopped by hand at 20:33 in its 22nd pass, to give its threads to the detailed route of the global route stage's slew repair (``runs/grt-slew-repair.rst``); ``drt_iter20.odb`` (938 markers) stays in the build cache, outside the repository.
+
+Where the markers are: the snapshot after the 18th pass was routed for one pass by itself (2 threads, 4,730 markers with the 1,150 nets of extended points routed again). 1,213 of them, a quarter, lie in one 100 um square, x 100 to 200 um and y 800 to 900 um, the west end of the band between the two SRAM rows, where the global route overflows too (``groute_overflow``), and most in x 110 to 160 um, y 850 to 890 um. In that 60 x 60 um box, 336 cells fill 64% of the area, against 44% over the core; 29 of them are the ECO's slew buffers, 28 its wire buffers and 19 its diodes, and the nets in the most markers there are the repair's buffer nets (net2106, net2660, net2885). The ECO thus adds its repairs where routing is tightest, and those tiles set the pace of every pass. The slew repair at global route puts those repairs ahead of the route stage instead.

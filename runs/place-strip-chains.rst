@@ -146,6 +146,51 @@ The same global route (``5_1_grt.odb`` of the capped placement above) was routed
    79,457  51,835  49,510  17,297  7,119  4,106  2,626  1,969  1,630  1,302  571  408  343  298  298
    195  154  153  121  94  72  44  44  44  44  44  12  12  3  3  3  3  1  1  1 ...
 
-Each pass gave the count of the 4-thread run up to the fourteenth, so the thread count does not change the route. From the 43rd pass one met1 short is left, and the router's passes from the 51st on sweep the whole die in large tiles (35 minutes for the 51st, against seconds for the small passes between). At 11:02 the run was still in that state, with no database written, and it was ended with the session. Its log, read again later, shows that it had by then run to its 59th pass (passes 54 to 56 skipped, 57 to 59 each at one met1 short) and was 50% into its 60th, a stubborn-tiles pass of 43 minutes so far. The base's route converged after 46 passes on a layout that this one follows closely, so the strip is expected to route, but it has not, and the short was not located.
+Each pass gave the count of the 4-thread run up to the fourteenth, so the thread count does not change the route. From the 33rd pass one met1 short is left (this record said the 43rd until the third route below, which counted its passes from its own per-pass reports), and the router's passes from the 51st on sweep the whole die in large tiles (35 minutes for the 51st, against seconds for the small passes between). At 11:02 the run was still in that state, with no database written, and it was ended with the session. Its log, read again later, shows that it had by then run to its 59th pass (passes 54 to 56 skipped, 57 to 59 each at one met1 short) and was 50% into its 60th, a stubborn-tiles pass of 43 minutes so far. The base's route converged after 46 passes on a layout that this one follows closely, so the strip is expected to route, but it has not, and the short was not located.
 
 A rerun of the same route (same commit, global route and ``NUM_THREADS=7``) from 11:40 the next day gave the first run's markers pass for pass (79,457, 51,835, 49,510, 17,297, 7,119, 4,106, 2,626, 1,969, 1,630 after the ninth pass, at 13:24). It was stopped then by hand, to give its cores to the base's ECO routing, so the strip revision still has no routed layout.
+
+Third detailed route, with a report after each pass
+---------------------------------------------------
+
+The same global route was routed a third time with the route stage of ed17717, ``NUM_THREADS=7``, a database after each pass (``ROUTE_SNAPSHOTS=1``) and the router's markers after each pass (``ROUTE_DRC_STEP=1``), from 17:35. It gave the first run's counts pass for pass, and one met1 short from its 33rd pass:
+
+.. code-block:: text
+
+   79,457  51,835  49,510  17,297  7,119  4,106  2,626  1,969  1,630  1,302  571  408  343  298  298
+   195  154  153  121  94  72  44  44  44  44  44  12  12  3  3  3  3  1  1  1  1  1  1
+
+The short is the same in every report from the 33rd pass on:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_011572_ net:net2327
+           bbox = (129.8800, 854.8600) - (130.0200, 855.0000) on Layer met1
+
+It lies in the a32o_1 ``_119382_`` (x 126.50 to 130.18 um), whose pins B1 (net ``_011572_``) and B2 (``net2327``) stand side by side on li1, with the nand3_1 ``_119381_`` that drives ``_011572_`` abutting on its east. In the routed database ``_011572_`` runs on met1 along y 854.93 um from B1's contact at x 129.16 um to the nand3's output at x 130.87 um, across the met1 stub that takes B2 up at x 129.95 um: a crossing that the router found no way round in 31 passes, since B1's net has to pass B2's column to reach its driver. It is in the west end of the band, 20 um from the ECO's worst tiles on the base (``runs/eco-stage.rst``).
+
+The run was stopped by hand after its 38th pass (the first run's passes from the 51st took 35 to 43 minutes each, with the short unchanged), and its last database was routed on with ``ROUTE_RESUME`` and the two-pass bound of ``ROUTE_STUDY=1`` (7 threads, 574 s), which left the same one short and wrote ``5_route.odb``: that is the strip revision's first routed layout, with one known short, and the finishing stage (``flow/finish.tcl``, 292 s) made its views. Going on from a snapshot with the route stage's resume kept every wire and met no DRT-1010. On its extraction setup is -0.591 ns at the slow corner, hold -0.074 ns at worst over the corners, and 12,064 pins miss the slew limit (the finishing stage's own report, without the ECO's repairs, from the flow before the global route stage's slew repair).
+
+Equivalent pins swapped at the last short
+-----------------------------------------
+
+Two mends were tried on that routed database, each in a process of its own that routes with every other wire kept:
+
+- Padding: ``_119382_`` and ``_119381_`` got a site of room on either side (``free_pin_access`` of the ECO stage; one cell moved, four nets routed again) and the two nets lost their wires. The router still counted one marker after each of its first passes, and was stopped.
+- Swapping: the a32o_1's function is ``(A1&A2&A3) | (B1&B2)``, so B1 and B2 may exchange their nets. With ``_011572_`` on B2, next to its driver, and ``net2327`` on B1, and both nets without wires, the router left 17 markers after its first pass (4 threads) and none after its second.
+
+That is now the route stage's second step, ``flow/swap_pins.tcl`` (run by ``make route`` after ``flow/route.tcl``, in a new process): for each router marker between two nets on input pins of one cell, it checks by the truth table of the typical Liberty file's functions that every output is unchanged with the two inputs exchanged, swaps them, takes both nets' wires and routes again; with no marker it does nothing. Checked by hand on the functions: it accepts B1/B2 and A1/A3 of a32o_1, A1/A2 of o21ai_0 and A/B of xor2_1, and refuses A1/B1 of a32o_1, A1/B1 of o21ai_0 and A0/A1 of mux2_1.
+
+Its run on the strip route (the script at this commit, ``NUM_THREADS=7``, 501 s):
+
+.. code-block:: text
+
+   == 21:30:58 Swap equivalent pins at the markers
+   _119382_ (sky130_fd_sc_hd__a32o_1): B1 now on net2327, B2 on _011572_
+   == 21:30:58 Route the swapped nets in detail
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.
+   router markers: 0
+
+The strip revision so has its first routed layout without a router marker. The finishing stage was run on it again, and sign-off read it in parts (below).

@@ -109,3 +109,8 @@ base: ECO stage seventh run with the unchanged nets' wires kept,ECO (repairs; de
 base: ECO stage eighth run routing from the guides,ECO detailed route,870988f on the seventh run's placed database (NUM_THREADS=14),not read,not read,not read,842,"1,888 markers after eleven passes; stopped",892410,eco-stage.rst
 base: ECO stage ninth run with a database after each pass,ECO detailed route,328ad3b on the seventh run's placed database (NUM_THREADS=15),not read,not read,not read,842,"1,298 markers after thirteen passes (database after each); running at the stop",892410,eco-stage.rst
 strip revision with the routability mode's cap at 0.63: detailed route rerun with 7 threads,detailed route,c55515b route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1,630 after nine passes, as the first run; stopped",892410,place-strip-chains.rst
+base: ECO stage tenth run going on from the ninth run's database,ECO detailed route,328ad3b with ECO_ROUTE_RESUME on the ninth run's 13th-pass database (NUM_THREADS=8),not read,not read,not read,842,"938 markers after 21 passes, a quarter of them in the band's west end; stopped",892410,eco-stage.rst
+base: global route stage with slew repair after the antenna diodes (three runs stopped on EST-0104),global route,f723cc6 on the tree stage of 51af4f4 (NUM_THREADS=2),-0.239,-5.895,0.012,1048,not routed,892410,grt-slew-repair.rst
+strip revision with the routability mode's cap at 0.63: third detailed route with snapshots and a report per pass,detailed route,ed17717 route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1 met1 short from the 33rd pass (a32o_1 B1 across B2); stopped after 38 passes",892410,place-strip-chains.rst
+strip revision: the third route's 38th-pass database taken through two more passes and finished,detailed route and final stage,ed17717 (ROUTE_RESUME; ROUTE_STUDY=1; NUM_THREADS=7),-0.591,-9.909,-0.074,405,1 met1 short,892410,place-strip-chains.rst
+strip revision: equivalent pins swapped at the last short and the two nets routed again,route stage second step (flow/swap_pins.tcl),this commit's script on the strip route (NUM_THREADS=7),not read,not read,not read,405,0 router markers,892410,place-strip-chains.rst

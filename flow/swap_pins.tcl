@@ -1,0 +1,187 @@
+# Route stage, second step: swap equivalent pins at the router's last markers
+#
+# Runs after flow/route.tcl, in a process of its own. If the route ended
+# with no marker, it does nothing. Otherwise, for each marker between two
+# nets that enter one cell on two input pins which the cell's function
+# treats alike (every output is unchanged when the two inputs are
+# exchanged, by the truth table of the kit's Liberty functions), it
+# exchanges the two nets on those pins, takes both nets' wires, routes in
+# detail again with every other wire kept, and writes 5_route.odb and its
+# marker report again.
+#
+# Why: the strip revision's route ended with one met1 short from its 33rd
+# pass on (runs/place-strip-chains.rst): in the a32o_1 _119382_ the net of
+# pin B1 crossed the met1 stub of pin B2 to reach its driver east of the
+# cell. Padding the two cells by a site did not clear it; exchanging B1 and
+# B2, which the function (A1&A2&A3) | (B1&B2) treats alike, did, and the
+# router ended with no marker after its second pass.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set report $flow_dir/5_route_drc.rpt
+if {![file exists $report]} {
+  error "$report is missing: run the route stage first"
+}
+
+# Read the markers' nets
+set in [open $report]
+set text [read $in]
+close $in
+set pairs {}
+set markers 0
+foreach block [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*} $text] {
+  incr markers
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $block]]
+  if {[llength $nets] == 2} {
+    lappend pairs [list [string range [lindex $nets 0] 4 end] [string range [lindex $nets 1] 4 end]]
+  }
+}
+if {$markers != [count_markers $report]} {
+  error "read $markers markers in $report, where the report holds [count_markers $report]"
+}
+if {$markers == 0} {
+  puts "the route ended with no marker: no pins to swap"
+  exit 0
+}
+
+step "Read the route with $markers markers"
+load_stage $flow_dir/5_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Liberty functions of the cells' outputs, from the typical corner's file
+# The names in a DEF or netlist escape brackets; the router's report does too.
+proc liberty_functions {master_name} {
+  global liberty_text
+  if {![info exists liberty_text]} {
+    set in [open $::corner_lib(typical)]
+    set liberty_text [read $in]
+    close $in
+  }
+  set start [string first "cell (\"$master_name\")" $liberty_text]
+  if {$start < 0} {
+    return {}
+  }
+  set next [string first "cell (\"" $liberty_text [expr {$start + 1}]]
+  if {$next < 0} {
+    set next [string length $liberty_text]
+  }
+  set cell [string range $liberty_text $start $next]
+  return [regexp -all -inline {[\s]function\s*:\s*\"[^\"]*\"} $cell]
+}
+
+# Evaluate a Liberty function for values of its inputs
+# The kit writes & or * for and, | or + for or, ^ and !, which Tcl's expr
+# reads as & | ^ and ! on 0 and 1; any other form is an error, and the pins
+# then count as not equivalent.
+proc evaluate {function values} {
+  foreach {name value} $values {
+    regsub -all "\\m$name\\M" $function $value function
+  }
+  if {[regexp {[^01&|^!()*+ \t]} $function]} {
+    error "function $function has a name or operator left"
+  }
+  return [expr [string map {* & + |} $function]]
+}
+
+proc swappable {inst pin_a pin_b} {
+  set master_name [[$inst getMaster] getName]
+  set functions [liberty_functions $master_name]
+  if {[llength $functions] == 0} {
+    return 0
+  }
+  set inputs {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      lappend inputs [$mterm getName]
+    }
+  }
+  if {$pin_a ni $inputs || $pin_b ni $inputs || [llength $inputs] > 8} {
+    return 0
+  }
+  foreach line $functions {
+    regexp {\"([^\"]*)\"} $line -> function
+    for {set code 0} {$code < (1 << [llength $inputs])} {incr code} {
+      set values {}
+      set index 0
+      foreach name $inputs {
+        dict set values $name [expr {($code >> $index) & 1}]
+        incr index
+      }
+      set swapped $values
+      dict set swapped $pin_a [dict get $values $pin_b]
+      dict set swapped $pin_b [dict get $values $pin_a]
+      if {[catch {expr {[evaluate $function $values] != [evaluate $function $swapped]}} differs]} {
+        puts "$master_name: $differs"
+        return 0
+      }
+      if {$differs} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+step "Swap equivalent pins at the markers"
+set swapped_nets [dict create]
+set swaps 0
+foreach pair [lsort -unique $pairs] {
+  lassign $pair name_a name_b
+  set net_a [$block findNet [string map {\\ {}} $name_a]]
+  set net_b [$block findNet [string map {\\ {}} $name_b]]
+  if {$net_a eq "NULL" || $net_b eq "NULL"} {
+    puts "marker between $name_a and $name_b: a net is not in the design (a supply or an obstruction)"
+    continue
+  }
+  set done 0
+  foreach iterm_a [$net_a getITerms] {
+    if {$done || [[$iterm_a getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm_a getInst]
+    foreach iterm_b [$net_b getITerms] {
+      if {[$iterm_b getInst] ne $inst || [[$iterm_b getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin_a [[$iterm_a getMTerm] getName]
+      set pin_b [[$iterm_b getMTerm] getName]
+      if {![swappable $inst $pin_a $pin_b]} {
+        puts "[$inst getName]: $pin_a and $pin_b are not equivalent"
+        continue
+      }
+      $iterm_a disconnect
+      $iterm_b disconnect
+      $iterm_a connect $net_b
+      $iterm_b connect $net_a
+      puts "[$inst getName] ([[$inst getMaster] getName]): $pin_a now on [$net_b getName], $pin_b on [$net_a getName]"
+      dict set swapped_nets [$net_a getName] $net_a
+      dict set swapped_nets [$net_b getName] $net_b
+      incr swaps
+      set done 1
+      break
+    }
+  }
+}
+if {$swaps == 0} {
+  puts "no marker lies between equivalent pins of one cell: the route stays as it is"
+  exit 0
+}
+dict for {name net} $swapped_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+step "Route the swapped nets in detail"
+file rename -force $report $flow_dir/5_route_drc_before_swap.rpt
+detailed_route -output_drc $report -verbose 1
+count_markers $report
+
+step "Check antennas"
+check_antennas -report_file $flow_dir/5_route_antenna.rpt
+
+step "Write the routed database"
+global_connect
+write_db $flow_dir/5_route.odb

@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Wires that were not the route's had reappeared on 11,958 of the changed nets before routing, and the router kept them; the stage now takes them out. Keeping the unchanged nets' wires then left 938,544 markers after the first pass, because the 7,654 changed cells lie under them all over the die, so the router now starts from the global route's guides, which makes the ECO's routing as long as a full route. Its ninth run (328ad3b, 15 threads) writes a database after each pass so that it can go on after a stop, and stood at 1,298 markers after thirteen passes when these figures were taken, the course of the sixth and eighth runs and slower than the route stage's own. The strip revision's detailed route with 7 threads reached one met1 short after 43 passes and had not cleared it in its 59th (`runs/place-strip-chains.rst`), so it has no routed layout yet. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had reached its third pass (51,789 markers, the old route's course within 5%) when these figures were taken, and is not finished. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, and sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`). No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,24 +29,24 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Utilization | 44%, outline frozen at C = 892,079 um2 | 43.936%, C = 892,410 um2 (+0.04%) | `make utilization`, b966887 |
 | Outline at 44%, 1.5:1 | die area at most 3,347,800 um2 | core 2,213.52 x 1,476.96 um, die 2,233.76 x 1,498.72 um (3,347,781 um2) | `make floorplan` |
 | Strip for 48% | | 116.92 um, 5.3% of the width | `make utilization` |
-| Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order on the floorplans | `make utilization REVISION=htd_b`, `scripts/pin_compare.py` at 64e45a0 |
+| Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order, and the six SRAMs in place, on the final layouts of the base's route and the strip route | `make utilization REVISION=htd_b`; `scripts/pin_compare.py` on both `6_final.odb` (base route flow a5e32c1/8a6937f, strip route ed17717) |
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included (open); tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs on the route's final stage (flow a5e32c1/8a6937f, check at 0cea97b, `runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
-| Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical, core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f; `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip revision: 1 met1 short from the 43rd pass to the 54th, 7 threads, not finished; clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip c55515b on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
-| Antennas | none | route: 152 nets, worst ratio 850 at met3 (clean run: 177) | sign-off antenna check on the route, flow a5e32c1/8a6937f |
-| Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f |
-| Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f |
+| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
+| Antennas | none | route: 152 nets, worst ratio 850 at met3; strip route: 175 nets (clean run: 177) | sign-off antenna check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 runs on the held-register synthesis | sign-off gatesim check, 9753c2d |
 | Equivalence and rtl | proved | route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired) | sign-off equiv and rtl checks on the route, flow a5e32c1/8a6937f |
 | Crossings | listed and of the listed structure | 9 of 9 items | sign-off crossings check, d2b00b3 with cloned gates |
-| IR drop | 3% per rail, SRAMs at 6 mW | route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um (estimate) | sign-off ir check on the route, flow a5e32c1/8a6937f |
+| IR drop | 3% per rail, SRAMs at 6 mW | route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | sign-off ir check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Scan shift | every chain shifts | clean run: 8 of 8 chains on the final netlist | `make scan-sim-final`, 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
-| Power | | route: 157.8 mW on the workload at 13.333 ns (estimate) | sign-off power check on the route, flow a5e32c1/8a6937f |
+| Power | | route: 157.8 mW on the workload at 13.333 ns; strip route: 157.9 mW (estimates) | sign-off power check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | DRC | the kit's deck finds nothing | route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check on the route, flow a5e32c1/8a6937f |
 | LVS | every pin and port on its net | route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f |
 | Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes, and the function group was not run | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
