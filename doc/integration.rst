@@ -176,7 +176,7 @@ The block has one supply pair, ``VDD`` (1.8 V nominal) and ``VSS``. The cells, t
 
 ``VDD`` also has three short met5 pieces at y 18.70 um below the south SRAMs (x 117.88 to 336.60, 877.80 to 1,395.06 and 1,556.30 to 2,073.56 um). The strap heights are the same in both revisions, and only their east ends move with the east edge. Inside the block, met4 straps at 135.7 um pitch join the met5 straps to the met1 rails, and each SRAM's met4 ring is joined to the met5 straps that cross it. The LEF abstract lists every met5 shape of each pin.
 
-You must connect every strap at its west end, its east end or both, on met5 at the strap's own height and width, since met5 is the top layer and nothing can reach the straps from above. Note that the straps end 10.12 um inside the die edge, within the abstract's met5 obstruction, so your power router must be allowed to reach a pin shape through the obstruction over that distance. The block's static IR drop is held to 3% of the supply per rail, from the ends of its met5 straps to every cell and SRAM, with each SRAM taken at 6 mW. That is the block's share of the drop. Your grid's drop from the chip's supply to the strap ends adds to it, so your own budget must leave the block its 3%. The last full sign-off run measured 0.048% on ``VDD`` and 0.045% on ``VSS`` in the base (clean run at commit 1dc272b, an estimate, since the SRAMs have only typical views). The strip revision's drop has not been measured yet.
+You must connect every strap at its west end, its east end or both, on met5 at the strap's own height and width, since met5 is the top layer and nothing can reach the straps from above. Note that the straps end 10.12 um inside the die edge, within the abstract's met5 obstruction, so your power router must be allowed to reach a pin shape through the obstruction over that distance. The block's static IR drop is held to 3% of the supply per rail, from the ends of its met5 straps to every cell and SRAM, with each SRAM taken at 6 mW. That is the block's share of the drop. Your grid's drop from the chip's supply to the strap ends adds to it, so your own budget must leave the block its 3%. The last full sign-off run measured 0.048% on ``VDD`` and 0.045% on ``VSS`` in the base (clean run at commit 1dc272b, an estimate, since the SRAMs have only typical views). On the strip revision's first routed layout, ahead of its ECO, sign-off measured 0.211% on ``VDD`` and 0.222% on ``VSS`` (an estimate as well; ``runs/place-strip-chains.rst``).
 
 Views
 -----
@@ -213,7 +213,7 @@ Each timing model is written in a session of its own because, with several corne
 Known misses
 ------------
 
-Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, DRC, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. On that route core_clk's skew is 0.644 ns at slow, over its 0.4 ns budget. The strip revision's detailed route came down to one met1 short and has not cleared it.
+Neither revision is signed off. The last full ``make signoff`` run is the base's at commit 1dc272b (SIGNOFF FAIL). Since then the base's detailed route has converged to no router marker, and sign-off has read that route, ahead of the ECO, in parts (``runs/signoff-route.rst``): routing, DRC, LVS, IR drop, clocks, rtl and equiv pass there. The ECO stage has not finished a run, so no views of the current design exist. On that route core_clk's skew is 0.644 ns at slow, over its 0.4 ns budget. The strip revision's detailed route came down to one met1 short, which the route stage's pin swap (``flow/swap_pins.tcl``) cleared; sign-off has read that layout, ahead of its ECO, in parts (``runs/place-strip-chains.rst``), and the pin comparison passes on the two final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - flow at acc2cb7 (``runs/place-strip-chains.rst``)
    * - detailed routing
      - ``htd_b``
-     - one met1 short left after 43 passes, not cleared in the 59th; no routed layout
-     - route stage of c55515b on the global route of acc2cb7 (``runs/place-strip-chains.rst``)
+     - one met1 short left from the 33rd pass, cleared by the route stage's pin swap; the layout has not had its ECO
+     - route stage of ed17717 and ``flow/swap_pins.tcl`` on the global route of acc2cb7 (``runs/place-strip-chains.rst``)
    * - placement density
      - ``htd_b``
      - 68 tiles over 60%, at most 61.8%
@@ -254,9 +254,13 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - ``htd``
      - 12,535 pins over 0.75 ns and 80 over capacitance at slow, ahead of the ECO
      - route of a5e32c1 (``runs/signoff-route.rst``)
+   * - antennas, setup, hold, slew
+     - ``htd_b``
+     - ahead of its ECO: 175 antenna nets; setup -0.593 ns at slow in func (49 endpoints, the constant tables); hold -0.081 ns at typical and -0.068 ns at fast, on register-port data into the target RAM's din0; 12,110 pins over 0.75 ns and 73 over capacitance at slow; clock slew 272 ps at typical at 10 clock pins
+     - strip route, ed17717 and ``flow/swap_pins.tcl`` (``runs/place-strip-chains.rst``)
    * - clock tree skew and insertion
      - both
-     - on the base's route, extracted: skew 0.644 ns at slow against the 0.4 ns budget, insertion 3.925 ns within 4.0 ns; the tree stage had estimated 0.307 and 3.432 ns (strip revision 0.318 and 3.488 ns, not yet routed); sign-off's port-register and clock-slew checks pass on the base's route (0.178 ns, 130 ps). Budget the base's clock tree at 0.644 ns of skew until a balanced layout is measured
+     - on the base's route, extracted: skew 0.644 ns at slow against the 0.4 ns budget, insertion 3.925 ns within 4.0 ns; the tree stage had estimated 0.307 and 3.432 ns (strip revision 0.318 and 3.488 ns, not yet measured on its route); sign-off's port-register and clock-slew checks pass on the base's route (0.178 ns, 130 ps). Budget the base's clock tree at 0.644 ns of skew until a balanced layout is measured
      - route of a5e32c1 (``runs/clock-balance-route.rst``); tree stage at 83a4ca1 and acc2cb7
    * - SRAM cells of the same name
      - both

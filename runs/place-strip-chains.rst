@@ -194,3 +194,34 @@ Its run on the strip route (the script at this commit, ``NUM_THREADS=7``, 501 s)
    router markers: 0
 
 The strip revision so has its first routed layout without a router marker. The finishing stage was run on it again, and sign-off read it in parts (below).
+
+Sign-off of the strip route, ahead of its ECO
+---------------------------------------------
+
+The finishing stage (``flow/finish.tcl`` of ed17717, 7 threads, 329 s) ran on the swapped route, with ``build/flow_b`` pointing at its folder and ``build/flow`` at the base's route of a5e32c1 (the ``[frozen]`` start). ``signoff run signoff/htd_b.toml`` read it in five parts, each with its own ``--out``: ``--only layout``, ``timing``, ``drc``, ``lvs`` (``-j 2``) and ``logic`` (``-j 3``). The function group was not run: the RTL has not changed since its last run. A run with ``--only`` is no sign-off, and the layout has not had its ECO.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 69 s
+   FAIL  antenna      0 of 1 items passed, 131 s
+           fail nets: 175 nets break an antenna rule: _006390_ on met3 at u_pass.g1_y[14]$_DFF_P_/D (ratio 506.67, at most 400.00), _006509_ on met2 at _114291_/A1 (ratio 522.05, at most 400.00), ...
+   PASS  routing      6 of 6 items passed, 559 s
+   PASS  macros       11 of 11 items passed, 559 s
+   PASS  power        4 of 4 items passed, 620 s
+   PASS  ir           2 of 2 items passed    (0.21072 % on VDD, 0.22194 % on VSS, at most 3)
+   FAIL  slack        40 of 45 items passed, 381 s
+           fail setup/func/ss_100C_1v60: -0.59275 ns (at least 0), u_pass.den_raw[24]$_DFFE_PP_/Q to u_pass.g1_y[5]$_DFF_P_/D; 49 of 24948 endpoints miss, by 9.791 ns in all
+           fail hold/func/tt_025C_1v80: -0.080973 ns (at least 0), tgt_wdata[24]$_DFF_P_/Q to u_detect.u_target_ram.u_sram/din0[24]; 10 of 24901 endpoints miss
+           fail hold/func/ff_n40C_1v95: -0.06759 ns (at least 0), tgt_wdata[24]$_DFF_P_/Q to u_detect.u_target_ram.u_sram/din0[24]; 24 of 24901 endpoints miss
+   FAIL  electrical   7 of 19 items passed, 382 s
+           fail slew/func/ss_100C_1v60: 12110 pins over; worst ANTENNA_131/DIODE 3.885 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 73 pins over; worst _115341_/Y 254.9 fF (at most 138.3)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 272.09 ps (at most 150), u_mean.g_band[0].head[1]$_DFF_P_/CLK; 10 of 12279 pins over
+   PASS  corners, parasitics, constrained, exceptions, sdc
+   PASS  drc          3 of 3 items passed, 1535 s
+   PASS  lvs          11 of 11 items passed, 713 s
+   PASS  size, structure, crossings, frozen, equiv, rtl (rtl 7 of 7 items, 456 s)
+
+The routing check, DRC, LVS, rtl and equiv pass on the strip revision's first routed layout, and so does ``frozen``: logic, ports and pin order are the base's, the pin swap included. Antennas, slack, electrical and the clock slew fail, as on the base's route ahead of its ECO (the base had no clock-slew miss); they are listed as ``htd_b:antenna``, ``htd_b:slack``, ``htd_b:electrical`` and ``htd_b:clocks`` in ``signoff/pending``. The hold misses are new against the base's route: register-port data into the target RAM's inputs; why they differ from the base was not traced. The pin comparison of the two final layouts passes (``runs/pin-compare-final.rpt``), and ``make views REVISION=htd_b`` wrote the strip revision's hand-off views from this layout (62 to 72 s a corner, one corner a session; res_tvalid's clock-to-output at the smallest load and slew reads 4.72, 2.58 and 1.67 ns in the slow, typical and fast models), whose SDCs pass ``scripts/handoff.py``.

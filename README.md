@@ -4,7 +4,7 @@ Assisi-HTD is the hyperspectral target and anomaly detector of the payload proce
 
 ![Layout](doc/layout.png)
 
-The picture is the base's converged detailed route (flow at a5e32c1, final stage run on the route ahead of the ECO, `runs/signoff-route.rst`). The congestion map of the base's placement is `runs/groute-strap-pitch-base.png`, and those of the strip revision's placements are `runs/place-strip-chains.png` (density cap 0.60) and `runs/place-strip-cap.png` (cap 0.63, the flow's).
+The picture is the base's converged detailed route (flow at a5e32c1, final stage run on the route ahead of the ECO, `runs/signoff-route.rst`). The strip revision's first routed layout, ahead of its ECO, is `runs/layout-strip-route.png` (route stage of ed17717 with the pin swap of fb838c8). The congestion map of the base's placement is `runs/groute-strap-pitch-base.png`, and those of the strip revision's placements are `runs/place-strip-chains.png` (density cap 0.60) and `runs/place-strip-cap.png` (cap 0.63, the flow's).
 
 ## Status
 
@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had reached its third pass (51,789 markers, the old route's course within 5%) when these figures were taken, and is not finished. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, and sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`). No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had reached its third pass (51,789 markers, the old route's course within 5%) when these figures were taken, and is not finished. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,15 +41,15 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Setup, func, slow corner, extracted | WNS 0 | route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Hold, every corner, extracted | 0 | route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | sign-off slack check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 runs on the held-register synthesis | sign-off gatesim check, 9753c2d |
-| Equivalence and rtl | proved | route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired) | sign-off equiv and rtl checks on the route, flow a5e32c1/8a6937f |
+| Equivalence and rtl | proved | route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired); strip route: equiv, rtl and frozen (logic, ports and pin order against the base's route) pass | sign-off equiv and rtl checks on the route, flow a5e32c1/8a6937f; logic group on the strip route |
 | Crossings | listed and of the listed structure | 9 of 9 items | sign-off crossings check, d2b00b3 with cloned gates |
 | IR drop | 3% per rail, SRAMs at 6 mW | route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | sign-off ir check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Scan shift | every chain shifts | clean run: 8 of 8 chains on the final netlist | `make scan-sim-final`, 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
 | Power | | route: 157.8 mW on the workload at 13.333 ns; strip route: 157.9 mW (estimates) | sign-off power check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
-| DRC | the kit's deck finds nothing | route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check on the route, flow a5e32c1/8a6937f |
-| LVS | every pin and port on its net | route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f |
-| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes, and the function group was not run | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
+| DRC | the kit's deck finds nothing | route and strip route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check on the route, flow a5e32c1/8a6937f, and on the strip route (ed17717 with the pin swap of fb838c8) |
+| LVS | every pin and port on its net | route and strip route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f, and on the strip route |
+| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes; on the strip route, in parts, everything but slack, electrical, antenna and the clock slew passes; the function group was not run on either | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
 
 Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
 
@@ -61,12 +61,14 @@ Closed: the first full pass and its clean `make signoff` run, the specification 
 
 Open (the items with a key are listed in `signoff/pending`):
 
-- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in 43 passes and had not cleared it in its 59th, so it has no routed layout yet. A rerun repeated it pass for pass and was stopped after nine passes to free its cores for the base.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in its 33rd pass, which the route stage's pin swap cleared. With the slew repair after the diodes the base overflows by 1,048 after the tree; that route had not finished when these figures were taken (`runs/grt-slew-repair.rst`).
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair.
 - core_clk's skew on the base's route is 0.644 ns at the slow corner, over the 0.4 ns budget, with insertion 3.925 ns within its 4.0 ns (`runs/clock-balance-route.rst`). The tree stage, on placement estimates, had 0.307 ns. The ECO stage's balance, the first attempt, has not been measured on a routed layout. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The ECO's detailed route takes as long as a full route (8 to 15 minutes a pass at 14 threads, 1,888 markers after eleven passes), and converges more slowly than the route stage's. Going on from a pass's snapshot (`ECO_ROUTE_RESUME`) has not been tried. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged), which costs a start of the router each time.
+- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route is meant to shrink the ECO so that it can keep the other nets' wires; that is not yet shown on a routed layout. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged), which costs a start of the router each time.
+- The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair.
+- `flow/swap_pins.tcl` has cleared one short; its equivalence test was checked by hand on seven pin pairs of four cells, and it has no test of its own.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
-- No view set, full `make signoff` or release run of the current design exists, and the strip revision's pin comparison has run on the floorplans only.
+- No view set, full `make signoff` or release run of the current design exists. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
 - The hold of `w_held_x`, the register of mutant 109's sibling, is proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare. The proof also covers the mantissa registers `nu_held_m` and `w_held_m` now. It had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed, and it still runs outside CI. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
