@@ -73,4 +73,33 @@ Result
 
 The repair took setup at global route from -1.072 to -0.239 ns (the route stage's gate, which reads placement estimates, gave 0.800 ns against -0.667 ns, and 0.829 ns before), and left 547 pins over slew on the global route's estimate, where the route had 12,535 on its extraction. It also cost 206 of overflow, since the 7,576 larger cells and 1,234 buffers lie mostly in the congested band.
 
-Its detailed route (route stage of f723cc6, ``NUM_THREADS=8``, snapshots after each pass, from 20:33) is the judge of both effects: whether the route converges on the larger overflow, and how many slews the extraction still finds, which sets the size of the ECO. It had not finished when this record was written; the figures follow below when it has.
+Its detailed route (route stage of f723cc6, ``NUM_THREADS=8``, a database after each pass and a marker report every five, from 20:33) is the judge of both effects: whether the route converges on the larger overflow, and how many slews the extraction still finds, which sets the size of the ECO. Its markers after each pass, to 22:36, against the route of the same tree without the repair (``runs/route-strap-pitch.rst``, 12 threads):
+
+.. code-block:: text
+
+   with the repair:  81,460  52,946  51,789  18,629  8,056  4,847  3,353  2,624  2,201  1,686  583  445  354  278  260
+   without:          78,595  50,140  49,331  16,630  6,158  3,407  2,422  1,750  1,383  1,048  548  375  224  193
+
+So far it follows the old route's course 5 to 40% higher, at 6 to 12 minutes a pass. It ends with the session's stop without a routed database; its snapshots stay in the build cache, outside the repository, for ``ROUTE_RESUME``.
+
+The strip revision's outline
+----------------------------
+
+The same stage (f723cc6, ``NUM_THREADS=2``, 1,320 s) on the strip revision's tree stage (capped placement of acc2cb7):
+
+.. code-block:: text
+
+   wns max -1.808                                   (before the setup repair)
+   wns max -1.089                                   (after it)
+   global route overflow after legalization: 405
+   after antenna repair: slew violations 14560, capacitance violations 47
+   [INFO RSZ-0034] Found 7902 slew violations.
+   [INFO RSZ-0039] Resized 7514 instances.
+   [INFO RSZ-0038] Inserted 1089 buffers in 2640 nets.
+   global route overflow after the repair: 649
+   wns max -1.295
+   worst slack min -0.010
+   slew violations 460, capacitance violations 2
+
+On the strip revision the repair takes the slew misses from 14,560 to 460 as on the base, and costs 244 of overflow (405 to 649, +1.6% area), but setup at global route gets 0.206 ns worse (-1.089 to -1.295 ns), where on the base it got 0.833 ns better, and hold reads -0.010 ns: repair_design sizes and buffers for slew and load without regard to slack. Neither outline has been routed with it yet, so the change stands on its global-route figures only.
+

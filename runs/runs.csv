@@ -114,3 +114,5 @@ base: global route stage with slew repair after the antenna diodes (three runs s
 strip revision with the routability mode's cap at 0.63: third detailed route with snapshots and a report per pass,detailed route,ed17717 route stage on the global route of acc2cb7 (NUM_THREADS=7),not read,not read,not read,405,"1 met1 short from the 33rd pass (a32o_1 B1 across B2); stopped after 38 passes",892410,place-strip-chains.rst
 strip revision: the third route's 38th-pass database taken through two more passes and finished,detailed route and final stage,ed17717 (ROUTE_RESUME; ROUTE_STUDY=1; NUM_THREADS=7),-0.591,-9.909,-0.074,405,1 met1 short,892410,place-strip-chains.rst
 strip revision: equivalent pins swapped at the last short and the two nets routed again,route stage second step (flow/swap_pins.tcl),this commit's script on the strip route (NUM_THREADS=7),not read,not read,not read,405,0 router markers,892410,place-strip-chains.rst
+strip revision: global route stage with slew repair after the antenna diodes,global route,f723cc6 on the strip revision's tree stage of acc2cb7 (NUM_THREADS=2),-1.295,-44.358,-0.010,649,not routed,892410,grt-slew-repair.rst
+base: detailed route of the global route with slew repair,detailed route,f723cc6 route stage (NUM_THREADS=8),not read,not read,not read,1048,"260 markers after 15 passes; running at the stop",892410,grt-slew-repair.rst

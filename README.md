@@ -32,7 +32,7 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order, and the six SRAMs in place, on the final layouts of the base's route and the strip route | `make utilization REVISION=htd_b`; `scripts/pin_compare.py` on both `6_final.odb` (base route flow a5e32c1/8a6937f, strip route ed17717) |
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
-| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
+| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included (open); tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs on the route's final stage (flow a5e32c1/8a6937f, check at 0cea97b, `runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
@@ -80,9 +80,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at c09308c took 17 minutes (1,044 s) on a machine busy with a 15-thread route.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's ran for 3 h 10 min with 4 threads to its fourteenth pass without converging.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
 | Target | What it does |
 |---|---|
