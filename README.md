@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had reached its 15th pass (260 markers, the old route's course 5 to 40% higher) when these figures were taken, and is not finished. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set or full sign-off run of the current design exists. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had reached its 15th pass (260 markers, the old route's course 5 to 40% higher) when these figures were taken, and is not finished. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set of the base's current design and no full sign-off run of either revision exist. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,7 +68,7 @@ Open (the items with a key are listed in `signoff/pending`):
 - The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair.
 - `flow/swap_pins.tcl` has cleared one short; its equivalence test was checked by hand on seven pin pairs of four cells, and it has no test of its own.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
-- No view set, full `make signoff` or release run of the current design exists. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
+- No view set of the base's current design, and no full `make signoff` or release run of either revision, exists; the strip revision's views come from its route ahead of its ECO. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
 - The hold of `w_held_x`, the register of mutant 109's sibling, is proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare. The proof also covers the mantissa registers `nu_held_m` and `w_held_m` now. It had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed, and it still runs outside CI. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
