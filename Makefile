@@ -37,7 +37,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute cts grt route eco final views check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts grt route eco final views swap-pins-test check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -102,7 +102,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl $(SETUP)
 # Where the route ends with markers between two nets on equivalent input
 # pins of one cell, flow/swap_pins.tcl exchanges the pins and routes the two
 # nets again, in a process of its own; with no marker it does nothing.
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/swap_pins.tcl $(SETUP)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/swap_pins.tcl flow/swap_procs.tcl $(SETUP)
 	$(call stage,5_route,($(OPENROAD) flow/route.tcl && $(OPENROAD) flow/swap_pins.tcl))
 
 # The ECO repairs timing, slews and loads on the extracted route, then
@@ -164,9 +164,14 @@ early: $(FLOW_DIR)/3_place.odb
 sram-pins: $(FLOW_DIR)/3_place.odb scripts/sram_pins.tcl
 	$(call stage,sram_pins,DB=$(FLOW_DIR)/3_place.odb REPORT=$(FLOW_DIR)/sram_pins.rpt $(OPENROAD) scripts/sram_pins.tcl)
 
+# Test of the route stage's pin swap equivalence, on the kit's typical
+# Liberty file (scripts/swap_pins_test.tcl)
+swap-pins-test: flow/swap_procs.tcl scripts/swap_pins_test.tcl
+	tclsh scripts/swap_pins_test.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 # The scan shift and SRAM pin checks run in make signoff on the final layout,
 # so that CI keeps to the placement and the checks that judge it.
-ci-flow: place check-floorplan density early utilization four-state
+ci-flow: swap-pins-test place check-floorplan density early utilization four-state
 
 # Global-route congestion map
 CONGESTION_DB ?= $(FLOW_DIR)/3_place.odb

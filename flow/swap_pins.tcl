@@ -50,78 +50,17 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Liberty functions of the cells' outputs, from the typical corner's file
-# The names in a DEF or netlist escape brackets; the router's report does too.
-proc liberty_functions {master_name} {
-  global liberty_text
-  if {![info exists liberty_text]} {
-    set in [open $::corner_lib(typical)]
-    set liberty_text [read $in]
-    close $in
-  }
-  set start [string first "cell (\"$master_name\")" $liberty_text]
-  if {$start < 0} {
-    return {}
-  }
-  set next [string first "cell (\"" $liberty_text [expr {$start + 1}]]
-  if {$next < 0} {
-    set next [string length $liberty_text]
-  }
-  set cell [string range $liberty_text $start $next]
-  return [regexp -all -inline {[\s]function\s*:\s*\"[^\"]*\"} $cell]
-}
-
-# Evaluate a Liberty function for values of its inputs
-# The kit writes & or * for and, | or + for or, ^ and !, which Tcl's expr
-# reads as & | ^ and ! on 0 and 1; any other form is an error, and the pins
-# then count as not equivalent.
-proc evaluate {function values} {
-  foreach {name value} $values {
-    regsub -all "\\m$name\\M" $function $value function
-  }
-  if {[regexp {[^01&|^!()*+ \t]} $function]} {
-    error "function $function has a name or operator left"
-  }
-  return [expr [string map {* & + |} $function]]
-}
-
+# Equivalence of two input pins, by the truth table of the typical
+# corner's Liberty functions (flow/swap_procs.tcl)
+source [file join [file dirname [info script]] swap_procs.tcl]
 proc swappable {inst pin_a pin_b} {
-  set master_name [[$inst getMaster] getName]
-  set functions [liberty_functions $master_name]
-  if {[llength $functions] == 0} {
-    return 0
-  }
   set inputs {}
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
       lappend inputs [$mterm getName]
     }
   }
-  if {$pin_a ni $inputs || $pin_b ni $inputs || [llength $inputs] > 8} {
-    return 0
-  }
-  foreach line $functions {
-    regexp {\"([^\"]*)\"} $line -> function
-    for {set code 0} {$code < (1 << [llength $inputs])} {incr code} {
-      set values {}
-      set index 0
-      foreach name $inputs {
-        dict set values $name [expr {($code >> $index) & 1}]
-        incr index
-      }
-      set swapped $values
-      dict set swapped $pin_a [dict get $values $pin_b]
-      dict set swapped $pin_b [dict get $values $pin_a]
-      if {[catch {expr {[evaluate $function $values] != [evaluate $function $swapped]}} differs]} {
-        puts "$master_name: $differs"
-        return 0
-      }
-      if {$differs} {
-        return 0
-      }
-    }
-  }
-  return 1
+  return [swap_equivalent $::corner_lib(typical) [[$inst getMaster] getName] $inputs $pin_a $pin_b]
 }
 
 step "Swap equivalent pins at the markers"

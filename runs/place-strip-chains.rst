@@ -180,7 +180,7 @@ Two mends were tried on that routed database, each in a process of its own that 
 - Padding: ``_119382_`` and ``_119381_`` got a site of room on either side (``free_pin_access`` of the ECO stage; one cell moved, four nets routed again) and the two nets lost their wires. The router still counted one marker after each of its first passes, and was stopped.
 - Swapping: the a32o_1's function is ``(A1&A2&A3) | (B1&B2)``, so B1 and B2 may exchange their nets. With ``_011572_`` on B2, next to its driver, and ``net2327`` on B1, and both nets without wires, the router left 17 markers after its first pass (4 threads) and none after its second.
 
-That is now the route stage's second step, ``flow/swap_pins.tcl`` (run by ``make route`` after ``flow/route.tcl``, in a new process): for each router marker between two nets on input pins of one cell, it checks by the truth table of the typical Liberty file's functions that every output is unchanged with the two inputs exchanged, swaps them, takes both nets' wires and routes again; with no marker it does nothing. Checked by hand on the functions: it accepts B1/B2 and A1/A3 of a32o_1, A1/A2 of o21ai_0 and A/B of xor2_1, and refuses A1/B1 of a32o_1, A1/B1 of o21ai_0 and A0/A1 of mux2_1.
+That is now the route stage's second step, ``flow/swap_pins.tcl`` (run by ``make route`` after ``flow/route.tcl``, in a new process): for each router marker between two nets on input pins of one cell, it checks by the truth table of the typical Liberty file's functions that every output is unchanged with the two inputs exchanged, swaps them, takes both nets' wires and routes again; with no marker it does nothing. Checked by hand on the functions: it accepts B1/B2 and A1/A3 of a32o_1, A1/A2 of o21ai_0 and A/B of xor2_1, and refuses A1/B1 of a32o_1, A1/B1 of o21ai_0 and A0/A1 of mux2_1. Since then the equivalence check has its own test: the procedures are in ``flow/swap_procs.tcl``, and ``make swap-pins-test`` (part of ``make ci-flow``) runs ``scripts/swap_pins_test.tcl`` on the kit's typical Liberty file with 25 cases, 23 of kit cells (a32o_1, nand2_1, xor2_1, xnor3_1, mux2_1, o21ai_0, a21boi_0, a2bb2o_1, and4b_1, maj3_1, fa_1, ha_1, dfxtp_1, a cell not in the file, an output pin and a pin with itself) and two made-up cells in a Liberty file of their own, one whose pin name begins another's (no combinational cell of the kit has such a pair) and one with two outputs of which only the second tells its pins apart. Each of seven mutants of the procedures, run by hand on copies, fails the test: the difference ignored (8 cases fail), the pin names replaced without word boundaries (1), only the first output read (1), the second pin not exchanged (13), a missing cell taken as equivalent (1), a pin with itself allowed (1), and an output pin allowed (the test stops with an error, exit status 1). On the strip route's database before the swap, the refactored procedures still accept B1/B2 and A1/A2 of ``_119382_`` and refuse A1/B1.
 
 Its run on the strip route (the script at this commit, ``NUM_THREADS=7``, 501 s):
 

@@ -66,7 +66,7 @@ Open (the items with a key are listed in `signoff/pending`):
 - core_clk's skew on the base's route is 0.644 ns at the slow corner, over the 0.4 ns budget, with insertion 3.925 ns within its 4.0 ns (`runs/clock-balance-route.rst`). The tree stage, on placement estimates, had 0.307 ns. The ECO stage's balance, the first attempt, has not been measured on a routed layout. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
 - The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route is meant to shrink the ECO so that it can keep the other nets' wires; that is not yet shown on a routed layout. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged), which costs a start of the router each time.
 - The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair.
-- `flow/swap_pins.tcl` has cleared one short; its equivalence test was checked by hand on seven pin pairs of four cells, and it has no test of its own.
+- `flow/swap_pins.tcl` has cleared one short, on one route; its equivalence check has its own test in CI (`make swap-pins-test`, 25 cases, seven mutants killed by hand), but the swap and reroute step itself has run on that one marker only, and a marker that it cannot swap stays.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - No view set of the base's current design, and no full `make signoff` or release run of either revision, exists; the strip revision's views come from its route ahead of its ECO. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
@@ -80,7 +80,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
 
 `make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
@@ -96,7 +96,7 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 | `make route` settings | `ROUTE_SNAPSHOTS=1` has the router write `drt_iter<pass>.odb` after each pass, and `ROUTE_RESUME=<database>` goes on from one, and `ROUTE_DRC_STEP=<N>` writes the router's markers every N passes |
 | `make eco` settings | `ECO_ROUTE_SNAPSHOTS=1` has the ECO's router write `drt_iter<pass>.odb` after each pass, `ECO_ROUTE_RESUME=<database>` goes on from one, and `ECO_ROUTE_KEEP_WIRES=1` keeps the wires of the nets that the repairs left alone (for an ECO of a few cells) |
 | `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 and of the holds of nu and w, exponents and mantissas |
-| `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
+| `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins`, `swap-pins-test` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
 
 The hand-off views of each revision are gathered in its `views/` folder, named after the revision (`htd.gds`, `htd.lef`, `htd_<corner>.lib`, `htd.v`, `htd_<corner>.spef`, `htd_func.sdc`, `htd_shift.sdc`, and the same with `htd_b` in `build/flow_b/views/`). `doc/integration.rst` describes them for the chip. `build/` is made by the flow and is not committed.
