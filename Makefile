@@ -102,8 +102,12 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl $(SETUP)
 # Where the route ends with markers between two nets on equivalent input
 # pins of one cell, flow/swap_pins.tcl exchanges the pins and routes the two
 # nets again, in a process of its own; with no marker it does nothing.
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/swap_pins.tcl flow/swap_procs.tcl $(SETUP)
-	$(call stage,5_route,($(OPENROAD) flow/route.tcl && $(OPENROAD) flow/swap_pins.tcl))
+# As the ECO's route, the route stage mends and starts again in a new process
+# where the router stops on a pin without access or a diagonal wire (status 3).
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/eco_procs.tcl flow/swap_pins.tcl flow/swap_procs.tcl $(SETUP)
+	@rm -f $(FLOW_DIR)/5_route_retry.odb $(FLOW_DIR)/5_route_retry.txt
+	$(call stage,5_route,(for attempt in 1 2 3 4 5 6; do $(OPENROAD) flow/route.tcl; status=$$?; [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] && $(OPENROAD) flow/swap_pins.tcl))
 
 # The ECO repairs timing, slews and loads on the extracted route, then
 # antennas (flow/eco.tcl), and routes the changed nets in detail again

@@ -11,6 +11,13 @@ load_stage $flow_dir/5_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
+# Copy the route's wires (flow/eco_procs.tcl, save_wires): the extraction
+# and the antenna repair rewrite them, and the nets that the repairs leave
+# alone get their copies back at the end, for the router to keep.
+step "Copy the route's wires"
+set saved_wires [save_wires]
+puts "copied the wires of [dict size $saved_wires] nets"
+
 step "Extract the routed layout"
 extract_corners before
 read_sdc $sdc_func
@@ -143,6 +150,8 @@ check_placement -verbose
 # that it reached through them. Every net on a cell that the ECO added,
 # resized or moved loses its wires here, against the cell states of the
 # route.
-lassign [unwire_changed_cells $routed_states] changed unwired
+lassign [unwire_changed_cells $routed_states] changed unwired changed_nets
 puts "ahead of detailed routing: $changed cells added, resized or moved, $unwired nets without wires"
+lassign [restore_wires $saved_wires $changed_nets] restored dropped
+puts "the route's own wires back on $restored nets, $dropped copies dropped"
 write_db $flow_dir/5_eco_placed.odb

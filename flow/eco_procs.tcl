@@ -1,6 +1,7 @@
-# Procedures of the ECO stages
+# Procedures of the ECO stages and of detailed routing
 # flow/eco.tcl repairs the routed database and writes 5_eco_placed.odb;
-# flow/eco_route.tcl routes it in detail and extracts it.
+# flow/eco_route.tcl routes it in detail and extracts it. flow/route.tcl
+# uses the routing procedures at the end.
 
 # Extract each corner with the kit's rules
 # The repairs below then see the routed wires, as sign-off does, and not the
@@ -39,8 +40,8 @@ proc cell_states {} {
 }
 
 # Take the wires of every net on a cell that is new, resized or moved
-# against the states noted before. Returns the number of such cells and of
-# their nets.
+# against the states noted before. Returns the number of such cells, the
+# number of their nets and the nets' names.
 proc unwire_changed_cells {before} {
   set cells 0
   set nets [dict create]
@@ -67,7 +68,7 @@ proc unwire_changed_cells {before} {
       odb::dbWire_destroy $wire
     }
   }
-  return [list $cells [dict size $nets]]
+  return [list $cells [dict size $nets] [dict keys $nets]]
 }
 
 # Give cells room where the router finds a pin without access
@@ -136,4 +137,163 @@ proc nets_with_extended_points {block} {
     }
   }
   return $found
+}
+
+# Attempts of a detailed route that mends and retries
+# Reads the retry log (one line an attempt: its number, what the router
+# named, the name) and returns the next attempt's number and the lines;
+# stops the flow after max_attempts.
+proc route_attempts {retry_log max_attempts} {
+  set history {}
+  if {[file exists $retry_log]} {
+    set in [open $retry_log]
+    set history [split [string trim [read $in]] "\n"]
+    close $in
+  }
+  set attempt 1
+  foreach line $history {
+    set attempt [expr {max($attempt, [lindex $line 0] + 1)}]
+  }
+  if {$attempt > $max_attempts} {
+    error "detailed routing stopped $max_attempts times on pins without access or diagonal wires"
+  }
+  return [list $attempt $history]
+}
+
+# Route in detail, or mend the database where the router stops
+# Where the router stops on a pin that it finds without access point
+# (DRT-1231) or on a wire that it reads as diagonal (DRT-1010), the named
+# nets lose their wires, a cell whose pin is named a second time gets a site
+# of room on either side, the database is written as retry_db, the names are
+# added to retry_log, and the process exits with status 3, for the caller to
+# start the stage again in a new process (see flow/eco_route.tcl for why a
+# new process). Any other stop is an error.
+proc route_or_mend {route_options retry_db retry_log attempt history} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_options} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set nets [dict create]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+      dict set nets $name diagonal
+    }
+    if {[regexp {DRT-1231\] Pin (.+)/([^/]+) does not have access point} $line -> inst_name pin_name]} {
+      lappend pins [list $inst_name $pin_name]
+    }
+  }
+  if {[dict size $nets] == 0 && [llength $pins] == 0} {
+    error "detailed routing stopped: $message"
+  }
+  set out [open $retry_log a]
+  set pad {}
+  foreach pair [lsort -unique $pins] {
+    lassign $pair inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "detailed routing named cell $inst_name, which is not in the design"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed routing named pin $inst_name/$pin_name, which has no net"
+    }
+    dict set nets [[$iterm getNet] getName] access
+    foreach line $history {
+      if {[lindex $line 1] eq "pin" && [lindex $line 2] eq "$inst_name/$pin_name"} {
+        lappend pad $inst
+        break
+      }
+    }
+    puts $out [list $attempt pin "$inst_name/$pin_name"]
+  }
+  dict for {name kind} $nets {
+    if {$kind eq "diagonal"} {
+      puts $out [list $attempt net $name]
+    }
+  }
+  close $out
+  set destroyed 0
+  dict for {name kind} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "detailed routing named net $name, which is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "detailed routing stopped (attempt $attempt): [llength [lsort -unique $pins]] pins without\
+    access, [dict size $nets] nets named, $destroyed lose their wires"
+  if {[llength $pad]} {
+    free_pin_access [lsort -unique $pad]
+  }
+  write_db $retry_db
+  exit 3
+}
+
+# Keep the route's own wires through the repairs
+# Extraction orders every net's wire into a tree and drops the router's
+# patches (flow/finish.tcl writes its database ahead of it for that reason),
+# and the antenna repair takes and writes back the wires of the nets that it
+# checks in the same ordered form. In the ECO probe on the base's route of
+# f723cc6 every sampled wire that the repairs left in place had been
+# rewritten so, and a route that kept them counted 1,200,929 markers after
+# its first pass (runs/eco-stage.rst). save_wires copies each signal net's
+# wire into a wire of no net, which neither step sees, with the net's pins.
+# restore_wires gives its copy back to every net that is not named in
+# changed and still has the same pins, whether the repairs left it a wire or
+# not, and drops the other copies. Returns the counts.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc save_wires {} {
+  set block [ord::get_db_block]
+  set saved [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved [$net getName] [list $copy [net_pins $net]]
+  }
+  return $saved
+}
+
+proc restore_wires {saved changed} {
+  set block [ord::get_db_block]
+  set skip [dict create]
+  foreach name $changed {
+    dict set skip $name 1
+  }
+  set restored 0
+  set dropped 0
+  dict for {name entry} $saved {
+    lassign $entry copy pins
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $skip $name] && [net_pins $net] eq $pins} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+      incr dropped
+    }
+  }
+  return [list $restored $dropped]
 }

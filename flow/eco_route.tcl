@@ -31,12 +31,8 @@ set retry_db $flow_dir/5_eco_retry.odb
 set retry_log $flow_dir/5_eco_retry.txt
 set max_attempts 6
 
-# Attempts so far, one line each: attempt number, what was named, name
-set history {}
+# Attempts so far (flow/eco_procs.tcl, route_attempts)
 if {[file exists $retry_db] && [file exists $retry_log]} {
-  set in [open $retry_log]
-  set history [split [string trim [read $in]] "\n"]
-  close $in
   set start $retry_db
 } elseif {[setting ECO_ROUTE_RESUME ""] ne ""} {
   file delete -force $retry_db $retry_log
@@ -45,13 +41,7 @@ if {[file exists $retry_db] && [file exists $retry_log]} {
   file delete -force $retry_db $retry_log
   set start $placed
 }
-set attempt 1
-foreach line $history {
-  set attempt [expr {max($attempt, [lindex $line 0] + 1)}]
-}
-if {$attempt > $max_attempts} {
-  error "detailed routing stopped $max_attempts times on pins without access or diagonal wires"
-}
+lassign [route_attempts $retry_log $max_attempts] attempt history
 
 step "Read the repaired placement ([file tail $start], attempt $attempt)"
 load_stage $start
@@ -101,70 +91,7 @@ if {[setting ECO_ROUTE_SNAPSHOTS 0]} {
   set_debug_level DRT snapshot 1
   cd $flow_dir
 }
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-set text [utl::teeStringEnd]
-
-if {$failed} {
-  set nets [dict create]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
-      dict set nets $name diagonal
-    }
-    if {[regexp {DRT-1231\] Pin (.+)/([^/]+) does not have access point} $line -> inst_name pin_name]} {
-      lappend pins [list $inst_name $pin_name]
-    }
-  }
-  if {[dict size $nets] == 0 && [llength $pins] == 0} {
-    error "detailed routing stopped: $message"
-  }
-  set out [open $retry_log a]
-  set pad {}
-  foreach pair [lsort -unique $pins] {
-    lassign $pair inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "detailed routing named cell $inst_name, which is not in the design"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "detailed routing named pin $inst_name/$pin_name, which has no net"
-    }
-    dict set nets [[$iterm getNet] getName] access
-    foreach line $history {
-      if {[lindex $line 1] eq "pin" && [lindex $line 2] eq "$inst_name/$pin_name"} {
-        lappend pad $inst
-        break
-      }
-    }
-    puts $out [list $attempt pin "$inst_name/$pin_name"]
-  }
-  dict for {name kind} $nets {
-    if {$kind eq "diagonal"} {
-      puts $out [list $attempt net $name]
-    }
-  }
-  close $out
-  set destroyed 0
-  dict for {name kind} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "detailed routing named net $name, which is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "detailed routing stopped (attempt $attempt): [llength [lsort -unique $pins]] pins without\
-    access, [dict size $nets] nets named, $destroyed lose their wires"
-  if {[llength $pad]} {
-    free_pin_access [lsort -unique $pad]
-  }
-  write_db $retry_db
-  exit 3
-}
+route_or_mend [list -output_drc $report -verbose 1] $retry_db $retry_log $attempt $history
 count_markers $report
 
 step "Check antennas"

@@ -1,12 +1,29 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Read the global route, or a pass's database to go on from
 # ROUTE_RESUME names a database that the router wrote after a pass (see
 # ROUTE_SNAPSHOTS below); the router keeps its wires and goes on from there.
-step "Read the global route"
-load_stage [file normalize [setting ROUTE_RESUME $flow_dir/5_1_grt.odb]]
+# Reading wires back, the router can stop on a pin of a routed net that it
+# finds without access point (DRT-1231): the base's route of f723cc6, going
+# on from its 17th pass, stopped on cfg_tgt_thr[92]'s SCE pin, the pin named
+# on the converged route read back (flow/eco_route.tcl). As in the ECO's
+# route, the named nets then lose their wires, the database is written as
+# 5_route_retry.odb, and the stage exits with status 3, for the caller (make)
+# to start it again in a new process, from the retry database.
+set retry_db $flow_dir/5_route_retry.odb
+set retry_log $flow_dir/5_route_retry.txt
+if {[file exists $retry_db] && [file exists $retry_log]} {
+  set start $retry_db
+} else {
+  file delete -force $retry_db $retry_log
+  set start [file normalize [setting ROUTE_RESUME $flow_dir/5_1_grt.odb]]
+}
+lassign [route_attempts $retry_log 6] attempt history
+step "Read [file tail $start] (attempt $attempt)"
+load_stage $start
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -71,7 +88,17 @@ if {[setting ROUTE_SNAPSHOTS 0]} {
   set_debug_level DRT snapshot 1
   cd $flow_dir
 }
-detailed_route {*}$route_options
+# Wires that the router read as diagonal (DRT-1010) on the ECO's routes
+# were on nets with a wire extension next to a turn (flow/eco_procs.tcl);
+# going on from a pass's database, such nets lose their wires first.
+if {$start ne [file normalize $flow_dir/5_1_grt.odb]} {
+  set extended [nets_with_extended_points [ord::get_db_block]]
+  foreach net $extended {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "wire extensions: [llength $extended] nets lose their wires"
+}
+route_or_mend $route_options $retry_db $retry_log $attempt $history
 
 count_markers $flow_dir/5_route_drc.rpt
 

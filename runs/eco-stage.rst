@@ -230,3 +230,62 @@ The ninth run's last database (``drt_iter12.odb``, 1,298 markers after thirteen 
 So going on from a snapshot works: its first pass took 1.5 minutes, the second left 1,466 markers (13% above the ninth run's last count), and the eleventh passed below it. But the route stays near a thousand markers, and from its eighteenth pass each pass took 20 to 27 minutes of which most was one tile, with one or two threads busy (cpu 26 minutes in 22 of elapsed time). It was stopped by hand at 20:33 in its 22nd pass, to give its threads to the detailed route of the global route stage's slew repair (``runs/grt-slew-repair.rst``); ``drt_iter20.odb`` (938 markers) stays in the build cache, outside the repository.
 
 Where the markers are: the snapshot after the 18th pass was routed for one pass by itself (2 threads, 4,730 markers with the 1,150 nets of extended points routed again). 1,213 of them, a quarter, lie in one 100 um square, x 100 to 200 um and y 800 to 900 um, the west end of the band between the two SRAM rows, where the global route overflows too (``groute_overflow``), and most in x 110 to 160 um, y 850 to 890 um. In that 60 x 60 um box, 336 cells fill 64% of the area, against 44% over the core; 29 of them are the ECO's slew buffers, 28 its wire buffers and 19 its diodes, and the nets in the most markers there are the repair's buffer nets (net2106, net2660, net2885). The ECO thus adds its repairs where routing is tightest, and those tiles set the pace of every pass. The slew repair at global route puts those repairs ahead of the route stage instead.
+
+Eleventh run: the ECO on the slew-repaired route, and the wires that it keeps
+-----------------------------------------------------------------------------
+
+The base's route of the global route stage's slew repair (``runs/grt-slew-repair.rst``, route stage of f723cc6) had reached 260 markers in its 17th pass when the last session stopped. Its 17th-pass database (``drt_iter17.odb``) served twice in this run: as the start of the route's resume (below), and as the input of an ECO probe, to measure how large the ECO is once the slews are repaired ahead of the route.
+
+ECO probe (``flow/eco.tcl`` of f723cc6, ``NUM_THREADS=2``, the 17th-pass database as ``5_route.odb``; the route has 260 markers, so its extraction is close to, not equal to, the converged route's):
+
+.. code-block:: text
+
+   wns max -0.197   tns max -0.508   slew violations 448, capacitance violations 3   (extracted, before)
+   clock balance: 24 buffers at 24 clock inputs, 0 inputs short of the window; expected arrivals from 3.582 to 3.910 ns, skew 0.328 ns
+   [INFO RSZ-0034] Found 98 slew violations.
+   [INFO RSZ-0039] Resized 71 instances.
+   [INFO RSZ-0038] Inserted 6 buffers in 97 nets.
+   [INFO RSZ-0032] Inserted 51 hold buffers.
+   [INFO RSZ-0094] Found 22 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+   ECO cells: 1505 nets to reroute, 0 cells removed
+   [INFO GRT-0015] Inserted 1375 diodes.
+   ahead of detailed routing: 2110 cells added, resized or moved, 1965 nets without wires
+
+Against the seventh run on the route before the slew repair (-1.223 ns, 12,466 slews; 2,165 resized, 232 buffers, 1,634 diodes, 7,654 changed cells, 13,641 nets), the repairs are a tenth of their size, and the diodes are now most of the ECO.
+
+Its detailed route keeping the other nets' wires (``flow/eco_route.tcl``, ``ECO_ROUTE_KEEP_WIRES=1``, 7 threads) nevertheless counted 1,200,929 markers after its first pass, more than the seventh run's 938,544 with a quarter of the changes:
+
+.. code-block:: text
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0   6398      0 204720      0  40410      0    466
+   Min Area             0      0  77687      0      0      0  15198      0    334
+   Short                0      2  98426      8 498859      6 186390      4  69156
+
+So the markers did not come from the size of the ECO. The wires were compared, net by net, between the route's database and the placed one, with a signature of each wire's opcodes and points (every 20th net): of 6,748 sampled nets that kept a wire, none had the route's wire. The geometry was the same, but written again as a tree, path by path from the driver with its pins and default vias, without the router's extension points and patches. Two steps of the stage rewrite wires (a script that reads the route, runs one step and compares signatures, every 10th or 50th net):
+
+.. code-block:: text
+
+   after extraction (extract_parasitics):              same 0, changed 13682
+   after the incremental global route, start and end:  same 2736, changed 0, unwired 0
+   after the antenna repair (diodes only):             same 101, changed 0, unwired 2635
+
+The extraction orders every wire (``flow/finish.tcl`` already wrote its database ahead of extraction, since it drops the router's patches), and the antenna repair takes the wires of nearly every net that it checks, which are then written back in the ordered form by the steps after it. The min-area markers on met1 and met3 are the lost patches. The sixth run's "wires that reappear" on changed nets are the same effect.
+
+Since this commit ``flow/eco.tcl`` copies each signal net's wire into a wire of no net before it extracts (``save_wires`` in ``flow/eco_procs.tcl``: ``dbWire::create`` on the block and ``append``), which neither step sees, with the net's pins, and at the end gives its copy back to every net that is not on a changed cell and has the same pins, whether the repairs left it a wire or not (``restore_wires``). A test on the route's database: copy, extract, give back; 13,682 of 13,682 sampled wires are then the route's again. The repairs are unchanged (the same figures as above); 134,943 nets got their wires back and 1,886 copies were dropped.
+
+Its detailed route keeping the wires (``flow/eco_route.tcl`` of this commit, ``ECO_ROUTE_KEEP_WIRES=1``, 7 threads; the 1,270 nets with extension points lose their wires as in every resume), markers after each pass:
+
+.. code-block:: text
+
+   22,315  7,704  6,576
+
+against 1,200,929 after the first pass without the copies, and 89,858, 57,442, 54,181 for the eighth run's route of the whole design from the guides. The first pass took about 13 minutes.
+
+Going on from a pass's database in the route stage
+--------------------------------------------------
+
+The route stage's own resume (``ROUTE_RESUME`` in ``flow/route.tcl`` of f723cc6) was started on the 17th-pass database with 8 threads and stopped after 514 s, ahead of the first pass, on two pins that it found without access point (DRT-1231), one of them ``cfg_tgt_thr[92]``'s SCE pin, the pin named when the converged route was read back. The route then went on through the ECO route stage's resume (``flow/eco_route.tcl``, ``ECO_ROUTE_RESUME``, 8 threads, from 00:19), which takes the wires of the nets with extension points first (1,346 nets) and met no DRT-1231.
+
+Since this commit the route stage does the same: going on from a database, the nets with extension points lose their wires, and where the router still stops on a pin without access or a diagonal wire, the shared procedure ``route_or_mend`` (``flow/eco_procs.tcl``, moved there from ``flow/eco_route.tcl``) takes the named nets' wires, writes ``5_route_retry.odb`` and exits with status 3, and ``make route`` starts the stage again in a new process, at most six times. A test of it: the old converged base route (``5_route.odb`` of a5e32c1/8a6937f) as ``ROUTE_RESUME``, ``NUM_THREADS=1``: 1,072 nets lost their wires, no stop on a pin, markers after each pass 2,281, 200, 122, 19, 11, 11, 0, in 81 minutes (attempt 1, exit 0). The retry path itself has not been taken in the route stage.
