@@ -247,7 +247,12 @@ proc route_or_mend {route_options retry_db retry_log attempt history} {
 # wire into a wire of no net, which neither step sees, with the net's pins.
 # restore_wires gives its copy back to every net that is not named in
 # changed and still has the same pins, whether the repairs left it a wire or
-# not, and drops the other copies. Returns the counts.
+# not, and drops the other copies with the nets' wires. A net whose pins
+# changed on a cell that kept its master and place, as in the setup repair's
+# pin swaps, thus loses its wire too: the probe's route had kept net1504's
+# rewritten wire to pin B of the nand3_4 _215571_, where the repair had moved
+# it to pin C, and the router stopped in its fourth pass (DRT-0206).
+# Returns the counts.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -291,6 +296,9 @@ proc restore_wires {saved changed} {
       $copy attach $net
       incr restored
     } else {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       odb::dbWire_destroy $copy
       incr dropped
     }

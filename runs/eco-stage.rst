@@ -281,7 +281,13 @@ Its detailed route keeping the wires (``flow/eco_route.tcl`` of this commit, ``E
 
    22,315  7,704  6,576
 
-against 1,200,929 after the first pass without the copies, and 89,858, 57,442, 54,181 for the eighth run's route of the whole design from the guides. The first pass took about 13 minutes.
+against 1,200,929 after the first pass without the copies, and 89,858, 57,442, 54,181 for the eighth run's route of the whole design from the guides. The passes took 5, 3 and 2 minutes. At the end of its fourth pass (3,906 markers) the router stopped on a net that it found open (DRT-0206, ``net1504``, one pin not reached): the setup repair had moved ``net1504`` from pin B to pin C of the nand3_4 ``_215571_`` (a pin swap, which changes neither the cell's master nor its place), so the stage counted the net as unchanged, did not give it its copy, since its pins differed, but left it the rewritten wire to pin B. ``restore_wires`` now takes the wire of every net whose copy it drops.
+
+With that, the stage again (7 threads; the same repairs, 134,943 wires given back, 1,886 copies dropped) and its route keeping the wires (7 threads, from 02:47), markers after each pass:
+
+.. code-block:: text
+
+   22,223  7,595  6,451  4,060
 
 Going on from a pass's database in the route stage
 --------------------------------------------------
