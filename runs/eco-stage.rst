@@ -234,9 +234,9 @@ Where the markers are: the snapshot after the 18th pass was routed for one pass 
 Eleventh run: the ECO on the slew-repaired route, and the wires that it keeps
 -----------------------------------------------------------------------------
 
-The base's route of the global route stage's slew repair (``runs/grt-slew-repair.rst``, route stage of f723cc6) had reached 260 markers in its 17th pass when the last session stopped. Its 17th-pass database (``drt_iter17.odb``) served twice in this run: as the start of the route's resume (below), and as the input of an ECO probe, to measure how large the ECO is once the slews are repaired ahead of the route.
+The base's route of the global route stage's slew repair (``runs/grt-slew-repair.rst``, route stage of f723cc6) had written its database after its 18th pass (``drt_iter17.odb``; markers after passes 15 to 18: 260, 237, 237, 509) when the last session stopped. That database served twice in this run: as the start of the route's resume (below), and as the input of an ECO probe, to measure how large the ECO is once the slews are repaired ahead of the route.
 
-ECO probe (``flow/eco.tcl`` of f723cc6, ``NUM_THREADS=2``, the 17th-pass database as ``5_route.odb``; the route has 260 markers, so its extraction is close to, not equal to, the converged route's):
+ECO probe (``flow/eco.tcl`` of f723cc6, ``NUM_THREADS=2``, the 18th-pass database as ``5_route.odb``; the route has 509 markers, so its extraction is close to, not equal to, the converged route's):
 
 .. code-block:: text
 
@@ -292,6 +292,14 @@ With that, the stage again (7 threads; the same repairs, 134,943 wires given bac
 Going on from a pass's database in the route stage
 --------------------------------------------------
 
-The route stage's own resume (``ROUTE_RESUME`` in ``flow/route.tcl`` of f723cc6) was started on the 17th-pass database with 8 threads and stopped after 514 s, ahead of the first pass, on two pins that it found without access point (DRT-1231), one of them ``cfg_tgt_thr[92]``'s SCE pin, the pin named when the converged route was read back. The route then went on through the ECO route stage's resume (``flow/eco_route.tcl``, ``ECO_ROUTE_RESUME``, 8 threads, from 00:19), which takes the wires of the nets with extension points first (1,346 nets) and met no DRT-1231.
+The route stage's own resume (``ROUTE_RESUME`` in ``flow/route.tcl`` of f723cc6) was started on the 18th-pass database with 8 threads and stopped after 514 s, ahead of the first pass, on two pins that it found without access point (DRT-1231), one of them ``cfg_tgt_thr[92]``'s SCE pin, the pin named when the converged route was read back. The route then went on through the ECO route stage's resume (``flow/eco_route.tcl``, ``ECO_ROUTE_RESUME``, 8 threads, from 00:19), which takes the wires of the nets with extension points first (1,346 nets) and met no DRT-1231. Its markers after each pass:
+
+.. code-block:: text
+
+   3,058  723  625  458  443  371  362  338  323  302  162  149  140  140  140  138  138  255  135  104
+     101   98   56   56   46   46   40   40    5    5    5    5    4    4    4    3    3    3    3    3
+       3    3    3
+
+The last seven passes, at 3 markers, took from seconds to 12 minutes each, and the route was stopped by hand at 02:40 in its 44th pass; its database after the 43rd stays in the build cache. The pin swap of the route stage has not been tried on its markers, since this route ran through the ECO route stage, which writes no marker report before its end.
 
 Since this commit the route stage does the same: going on from a database, the nets with extension points lose their wires, and where the router still stops on a pin without access or a diagonal wire, the shared procedure ``route_or_mend`` (``flow/eco_procs.tcl``, moved there from ``flow/eco_route.tcl``) takes the named nets' wires, writes ``5_route_retry.odb`` and exits with status 3, and ``make route`` starts the stage again in a new process, at most six times. A test of it: the old converged base route (``5_route.odb`` of a5e32c1/8a6937f) as ``ROUTE_RESUME``, ``NUM_THREADS=1``: 1,072 nets lost their wires, no stop on a pin, markers after each pass 2,281, 200, 122, 19, 11, 11, 0, in 81 minutes (attempt 1, exit 0). The retry path itself has not been taken in the route stage.

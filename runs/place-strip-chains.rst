@@ -224,4 +224,20 @@ The finishing stage (``flow/finish.tcl`` of ed17717, 7 threads, 329 s) ran on th
    PASS  lvs          11 of 11 items passed, 713 s
    PASS  size, structure, crossings, frozen, equiv, rtl (rtl 7 of 7 items, 456 s)
 
-The routing check, DRC, LVS, rtl and equiv pass on the strip revision's first routed layout, and so does ``frozen``: logic, ports and pin order are the base's, the pin swap included. Antennas, slack, electrical and the clock slew fail, as on the base's route ahead of its ECO (the base had no clock-slew miss); they are listed as ``htd_b:antenna``, ``htd_b:slack``, ``htd_b:electrical`` and ``htd_b:clocks`` in ``signoff/pending``. The hold misses are new against the base's route: register-port data into the target RAM's inputs; why they differ from the base was not traced. The pin comparison of the two final layouts passes (``runs/pin-compare-final.rpt``), and ``make views REVISION=htd_b`` wrote the strip revision's hand-off views from this layout (62 to 72 s a corner, one corner a session; res_tvalid's clock-to-output at the smallest load and slew reads 4.72, 2.58 and 1.67 ns in the slow, typical and fast models), whose SDCs pass ``scripts/handoff.py``.
+The routing check, DRC, LVS, rtl and equiv pass on the strip revision's first routed layout, and so does ``frozen``: logic, ports and pin order are the base's, the pin swap included. Antennas, slack, electrical and the clock slew fail, as on the base's route ahead of its ECO (the base had no clock-slew miss); they are listed as ``htd_b:antenna``, ``htd_b:slack``, ``htd_b:electrical`` and ``htd_b:clocks`` in ``signoff/pending``. The hold misses are new against the base's route: register-port data into the target RAM's inputs; why they differ from the base was not traced (see the trace below). The pin comparison of the two final layouts passes (``runs/pin-compare-final.rpt``), and ``make views REVISION=htd_b`` wrote the strip revision's hand-off views from this layout (62 to 72 s a corner, one corner a session; res_tvalid's clock-to-output at the smallest load and slew reads 4.72, 2.58 and 1.67 ns in the slow, typical and fast models), whose SDCs pass ``scripts/handoff.py``.
+
+Hold misses of the strip route, traced
+--------------------------------------
+
+The strip route's final database was read with its own SPEFs (``6_final_<corner>.spef`` of the finishing stage) and the functional SDC, in OpenROAD with the flow's setup (1 thread); the figures are the flow's extraction, not sign-off's. At the fast corner 18 endpoints miss hold, at the typical corner 8, each by at most 0.074 ns:
+
+.. code-block:: text
+
+   fast:    u_detect.u_target_ram.u_sram/din0[24]   -0.05     typical:  din0[24]   -0.07
+            u_mean.means[509]/D                     -0.03               din0[16]   -0.04
+            u_lane2.write_data[20]/SCD              -0.03               u_lane3.e_r[1]/SCD  -0.03
+            u_detect.u_target_ram.u_sram/din0[16]   -0.03               din0[19]   -0.02
+            ... 14 more: din0[19], and lanes 2 and 3's inputs, 12 of them scan data, -0.03 to 0.00
+
+The worst is a flop with no logic after it: ``tgt_wdata[24]``, clocked through the register block's command gate clone ``u_regs.u_command_gate.u_cell_r3``, drives the target RAM's ``din0[24]`` directly. Its clock arrives at 1.155 ns at the fast corner (1.744 ns at typical), and the RAM's ``clk0`` at 1.457 ns (2.194 ns): the tree's buffer for the RAM's clock pin, ``clkbuf_u_detect.u_target_ram.u_sram_clk0``, drives 0.237 pF to a pin that it reaches with a 357 ps slew and 0.107 ns of wire delay. The capture clock is thus 0.30 ns (0.45 ns) late against the launch, more than the flop's clock-to-output and the RAM's -0.056 ns hold time make up. The others are mostly scan data inputs fed straight from the previous flop of a chain (not traced one by one), and one mean register fed from another, across tiles of the tree with 0.2 to 0.3 ns between them. These are the misses that the ECO's hold repair takes (51 endpoints on the base's probe, ``runs/eco-stage.rst``); the RAM's clock pin wire is a tree matter, not yet changed.
+
