@@ -283,11 +283,14 @@ Its detailed route keeping the wires (``flow/eco_route.tcl`` of this commit, ``E
 
 against 1,200,929 after the first pass without the copies, and 89,858, 57,442, 54,181 for the eighth run's route of the whole design from the guides. The passes took 5, 3 and 2 minutes. At the end of its fourth pass (3,906 markers) the router stopped on a net that it found open (DRT-0206, ``net1504``, one pin not reached): the setup repair had moved ``net1504`` from pin B to pin C of the nand3_4 ``_215571_`` (a pin swap, which changes neither the cell's master nor its place), so the stage counted the net as unchanged, did not give it its copy, since its pins differed, but left it the rewritten wire to pin B. ``restore_wires`` now takes the wire of every net whose copy it drops.
 
-With that, the stage again (7 threads; the same repairs, 134,943 wires given back, 1,886 copies dropped) and its route keeping the wires (7 threads, from 02:47), markers after each pass:
+With that, the stage again (7 threads; the same repairs, 134,943 wires given back, 1,886 copies dropped) and its route keeping the wires (7 threads, from 02:47), markers after each pass, to 04:26:
 
 .. code-block:: text
 
-   22,223  7,595  6,451  4,060
+   kept wires, ECO:          22,223  7,595  6,451  4,060  3,330  2,953  2,571  2,327  1,982  1,716  1,551
+   full route of the base:   81,460 52,946 51,789 18,629  8,056  4,847  3,353  2,624  2,201  1,686    583
+
+(the second line is the base's route of the same global route, ``runs/grt-slew-repair.rst``, 8 threads). Its first passes are far below a full route's, and its passes took 3 to 8 minutes, but from the sixth pass on it comes down more slowly than the full route did, which dropped to 583 in its eleventh pass. It was still going when these figures were taken, with a database after each pass in the build cache, outside the repository; it ends with the session's stop. Whether keeping the wires shortens the ECO's route is therefore not yet shown.
 
 Going on from a pass's database in the route stage
 --------------------------------------------------

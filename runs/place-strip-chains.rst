@@ -241,3 +241,14 @@ The strip route's final database was read with its own SPEFs (``6_final_<corner>
 
 The worst is a flop with no logic after it: ``tgt_wdata[24]``, clocked through the register block's command gate clone ``u_regs.u_command_gate.u_cell_r3``, drives the target RAM's ``din0[24]`` directly. Its clock arrives at 1.155 ns at the fast corner (1.744 ns at typical), and the RAM's ``clk0`` at 1.457 ns (2.194 ns): the tree's buffer for the RAM's clock pin, ``clkbuf_u_detect.u_target_ram.u_sram_clk0``, drives 0.237 pF to a pin that it reaches with a 357 ps slew and 0.107 ns of wire delay. The capture clock is thus 0.30 ns (0.45 ns) late against the launch, more than the flop's clock-to-output and the RAM's -0.056 ns hold time make up. The others are mostly scan data inputs fed straight from the previous flop of a chain (not traced one by one), and one mean register fed from another, across tiles of the tree with 0.2 to 0.3 ns between them. These are the misses that the ECO's hold repair takes (51 endpoints on the base's probe, ``runs/eco-stage.rst``); the RAM's clock pin wire is a tree matter, not yet changed.
 
+Route of the slew-repaired global route
+---------------------------------------
+
+The strip revision's global route with the slew repair after the diodes (``runs/grt-slew-repair.rst``) is being routed by the route stage of f723cc6 (7 threads, a database after each pass, from 23:31). It was paused (SIGSTOP) while the base's ECO runs and a CI run took its threads, which changes its times but not its course. Markers after each pass, to 04:26:
+
+.. code-block:: text
+
+   82,379  55,020  51,420  20,363  9,264  6,061  4,732  3,916  3,321  3,117  2,332
+
+It was going on at the session's stop, which ends it; its databases stay in the build cache, outside the repository.
+

@@ -116,3 +116,9 @@ strip revision: the third route's 38th-pass database taken through two more pass
 strip revision: equivalent pins swapped at the last short and the two nets routed again,route stage second step (flow/swap_pins.tcl),this commit's script on the strip route (NUM_THREADS=7),not read,not read,not read,405,0 router markers,892410,place-strip-chains.rst
 strip revision: global route stage with slew repair after the antenna diodes,global route,f723cc6 on the strip revision's tree stage of acc2cb7 (NUM_THREADS=2),-1.295,-44.358,-0.010,649,not routed,892410,grt-slew-repair.rst
 base: detailed route of the global route with slew repair,detailed route,f723cc6 route stage (NUM_THREADS=8),not read,not read,not read,1048,"260 markers after 15 passes; running at the stop",892410,grt-slew-repair.rst
+base: detailed route of the global route with slew repair going on from its 18th-pass database,detailed route,f723cc6 eco_route.tcl with ECO_ROUTE_RESUME (NUM_THREADS=8),not read,not read,not read,1048,"3 markers from the 36th further pass, unchanged to the 43rd; stopped",892410,eco-stage.rst
+base: ECO probe on the slew-repaired route's 18th-pass database,ECO repairs,f723cc6 (NUM_THREADS=2),-0.197,-0.508,not read,1048,"509 markers in the route; 2,110 cells and 1,965 nets changed (1,375 diodes)",892410,eco-stage.rst
+base: ECO probe routed keeping the other nets' wires,ECO detailed route,f723cc6 with ECO_ROUTE_KEEP_WIRES=1 (NUM_THREADS=7),not read,not read,not read,1048,"1,200,929 markers after the first pass (wires rewritten by extraction and antenna repair); stopped",892410,eco-stage.rst
+base: ECO with the route's own wires copied and given back,ECO repairs and detailed route,96c380d with ECO_ROUTE_KEEP_WIRES=1 (NUM_THREADS=7),not read,not read,not read,1048,"22,223 markers after the first pass, 1,551 after 11; running at the stop",892410,eco-stage.rst
+route stage resume test on the old converged base route,detailed route,fdfd3a3 route.tcl with ROUTE_RESUME (NUM_THREADS=1),not read,not read,not read,842,"0 markers after 7 passes, 1,072 nets rerouted; 81 min",892410,eco-stage.rst
+strip revision: detailed route of the slew-repaired global route,detailed route,f723cc6 route stage (NUM_THREADS=7),not read,not read,not read,649,"2,332 markers after 11 passes; paused for the base's ECO and CI; running at the stop",892410,place-strip-chains.rst
