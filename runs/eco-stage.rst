@@ -303,6 +303,6 @@ The route stage's own resume (``ROUTE_RESUME`` in ``flow/route.tcl`` of f723cc6)
      101   98   56   56   46   46   40   40    5    5    5    5    4    4    4    3    3    3    3    3
        3    3    3
 
-The last seven passes, at 3 markers, took from seconds to 12 minutes each, and the route was stopped by hand at 02:40 in its 44th pass; its database after the 43rd stays in the build cache. The pin swap of the route stage has not been tried on its markers, since this route ran through the ECO route stage, which writes no marker report before its end.
+The last seven passes, at 3 markers, took from seconds to 12 minutes each, and the route was stopped by hand at 02:40 in its 44th pass; its database after the 43rd stays in the build cache. The pin swap of the route stage has not been tried on its markers, since this route ran through the ECO route stage, which writes no marker report before its end. A router pass on that database with every wire kept (a script outside the flow: ``detailed_route -droute_end_iter 1``, 1 thread) wrote them: a met1 short between ``_011255_`` and ``net6092`` at (121.1, 871.5) um and two met1 spacing markers between ``_011249_`` and ``net2087`` at (133.1, 863.8) um, in the band's west end, where the ECO's markers gathered before (above). Whether the two pairs enter one cell on equivalent pins was not checked.
 
 Since this commit the route stage does the same: going on from a database, the nets with extension points lose their wires, and where the router still stops on a pin without access or a diagonal wire, the shared procedure ``route_or_mend`` (``flow/eco_procs.tcl``, moved there from ``flow/eco_route.tcl``) takes the named nets' wires, writes ``5_route_retry.odb`` and exits with status 3, and ``make route`` starts the stage again in a new process, at most six times. A test of it: the old converged base route (``5_route.odb`` of a5e32c1/8a6937f) as ``ROUTE_RESUME``, ``NUM_THREADS=1``: 1,072 nets lost their wires, no stop on a pin, markers after each pass 2,281, 200, 122, 19, 11, 11, 0, in 81 minutes (attempt 1, exit 0). The retry path itself has not been taken in the route stage.
