@@ -114,15 +114,18 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/eco_procs.t
 # (flow/eco_route.tcl). Where the router stops on a pin without access or a
 # diagonal wire, eco_route.tcl mends the database, writes a retry database
 # and exits with status 3, and the router starts again in a new process, at
-# most six times.
+# most six times. Where the route ends with markers between nets on
+# equivalent input pins of one cell, flow/swap_pins.tcl then exchanges the
+# pins as in the route stage (SWAP_STAGE=eco).
 eco: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/5_eco_placed.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl constraints/func.sdc $(SETUP)
 	$(call stage,5_eco_placed,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_placed.odb flow/eco_route.tcl flow/eco_procs.tcl constraints/func.sdc $(SETUP)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco_placed.odb flow/eco_route.tcl flow/eco_procs.tcl flow/swap_pins.tcl flow/swap_procs.tcl constraints/func.sdc $(SETUP)
 	@rm -f $(FLOW_DIR)/5_eco_retry.odb $(FLOW_DIR)/5_eco_retry.txt
-	$(call stage,5_eco,(for attempt in 1 2 3 4 5 6; do $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 3))
+	$(call stage,5_eco,(for attempt in 1 2 3 4 5 6; do $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] && SWAP_STAGE=eco $(OPENROAD) flow/swap_pins.tcl))
 
 # The finishing stage writes the database, DEF, netlist, SPEF and SDCs, and
 # the GDS last, so the GDS stands for the whole stage.

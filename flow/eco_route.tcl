@@ -61,8 +61,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # loses its wires and the router starts from the global route's guides, as
 # the tool's notes on ECOs also give ("destroying every wire and keeping the
 # guides").
+# ROUTE_KEEP_EXTENSIONS=1 keeps the wires of the nets with extension points
+# too, as in the route stage (flow/route.tcl).
 if {[setting ECO_ROUTE_KEEP_WIRES 0] || [setting ECO_ROUTE_RESUME ""] ne ""} {
-  set extended [nets_with_extended_points $block]
+  set extended [expr {[setting ROUTE_KEEP_EXTENSIONS 0] ? {} : [nets_with_extended_points $block]}]
   foreach net $extended {
     odb::dbWire_destroy [$net getWire]
   }

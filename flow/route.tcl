@@ -91,7 +91,13 @@ if {[setting ROUTE_SNAPSHOTS 0]} {
 # Wires that the router read as diagonal (DRT-1010) on the ECO's routes
 # were on nets with a wire extension next to a turn (flow/eco_procs.tcl);
 # going on from a pass's database, such nets lose their wires first.
-if {$start ne [file normalize $flow_dir/5_1_grt.odb]} {
+# ROUTE_KEEP_EXTENSIONS=1 keeps them: the router then goes on from the
+# pass's markers, and a net that it reads as diagonal loses its wire through
+# the retry below. Why: the ECO's route of the base, going on from its 16th
+# pass, read back in a one-pass run that kept every wire, gave 486 markers
+# against the 487 that the pass wrote, and no DRT-1010, where taking the
+# 1,338 such nets' wires put it back to 4,124 (runs/eco-stage.rst).
+if {$start ne [file normalize $flow_dir/5_1_grt.odb] && ![setting ROUTE_KEEP_EXTENSIONS 0]} {
   set extended [nets_with_extended_points [ord::get_db_block]]
   foreach net $extended {
     odb::dbWire_destroy [$net getWire]

@@ -1,13 +1,15 @@
 # Route stage, second step: swap equivalent pins at the router's last markers
 #
-# Runs after flow/route.tcl, in a process of its own. If the route ended
+# Runs after flow/route.tcl, or with SWAP_STAGE=eco after
+# flow/eco_route.tcl (5_eco.odb and 5_eco_drc.rpt in place of 5_route.odb
+# and 5_route_drc.rpt), in a process of its own. If the route ended
 # with no marker, it does nothing. Otherwise, for each marker between two
 # nets that enter one cell on two input pins which the cell's function
 # treats alike (every output is unchanged when the two inputs are
 # exchanged, by the truth table of the kit's Liberty functions), it
 # exchanges the two nets on those pins, takes both nets' wires, routes in
-# detail again with every other wire kept, and writes 5_route.odb and its
-# marker report again.
+# detail again with every other wire kept, and writes the stage's database
+# and its marker report again.
 #
 # Why: the strip revision's route ended with one met1 short from its 33rd
 # pass on (runs/place-strip-chains.rst): in the a32o_1 _119382_ the net of
@@ -15,12 +17,29 @@
 # cell. Padding the two cells by a site did not clear it; exchanging B1 and
 # B2, which the function (A1&A2&A3) | (B1&B2) treats alike, did, and the
 # router ended with no marker after its second pass.
+#
+# With SWAP_ROOM=1, a marker between two nets that share no such pair of
+# pins gets room instead: the cells on the two nets whose outlines lie
+# within half a micron of the marker get a site of padding on either side
+# and are legalized again (flow/eco_procs.tcl, free_pin_access, as the
+# routes' retries do), and the nets of every cell that moves lose their
+# wires. Why: the base's route held three markers for the last seven of its
+# passes; one was a met1 short between pins A2 and A3 of an a32o_1, the
+# other two met1 spacing markers between an inv_1 and the a31oi_1 that
+# abuts it on the west, on two nets that share no cell (runs/eco-stage.rst).
+# It is off by default: on that route, with the swap of the first and room
+# for the two cells of the others, the router left 32 markers for many
+# passes where there had been 3.
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set report $flow_dir/5_route_drc.rpt
+set stage [setting SWAP_STAGE route]
+if {$stage ni {route eco}} {
+  error "SWAP_STAGE is $stage: route or eco"
+}
+set report $flow_dir/5_${stage}_drc.rpt
 if {![file exists $report]} {
-  error "$report is missing: run the route stage first"
+  error "$report is missing: run the $stage stage first"
 }
 
 # Read the markers' nets
@@ -28,12 +47,16 @@ set in [open $report]
 set text [read $in]
 close $in
 set pairs {}
+set places {}
 set markers 0
-foreach block [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*} $text] {
+set number {(-?[0-9.]+)}
+foreach {block x1 y1 x2 y2} [regexp -all -inline "violation type:\[^\n\]*\n\\s*srcs:\[^\n\]*\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
   incr markers
   set nets [lsort -unique [regexp -all -inline {net:\S+} $block]]
   if {[llength $nets] == 2} {
-    lappend pairs [list [string range [lindex $nets 0] 4 end] [string range [lindex $nets 1] 4 end]]
+    set pair [list [string range [lindex $nets 0] 4 end] [string range [lindex $nets 1] 4 end]]
+    lappend pairs $pair
+    lappend places [list $pair [list $x1 $y1 $x2 $y2]]
   }
 }
 if {$markers != [count_markers $report]} {
@@ -45,7 +68,7 @@ if {$markers == 0} {
 }
 
 step "Read the route with $markers markers"
-load_stage $flow_dir/5_route.odb
+load_stage $flow_dir/5_${stage}.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -65,6 +88,7 @@ proc swappable {inst pin_a pin_b} {
 
 step "Swap equivalent pins at the markers"
 set swapped_nets [dict create]
+set swapped_pairs [dict create]
 set swaps 0
 foreach pair [lsort -unique $pairs] {
   lassign $pair name_a name_b
@@ -97,15 +121,60 @@ foreach pair [lsort -unique $pairs] {
       puts "[$inst getName] ([[$inst getMaster] getName]): $pin_a now on [$net_b getName], $pin_b on [$net_a getName]"
       dict set swapped_nets [$net_a getName] $net_a
       dict set swapped_nets [$net_b getName] $net_b
+      dict set swapped_pairs $pair 1
       incr swaps
       set done 1
       break
     }
   }
 }
-if {$swaps == 0} {
-  puts "no marker lies between equivalent pins of one cell: the route stays as it is"
+
+step "Give room at the other markers"
+# Cells of the marker's two nets within half a micron of it, placed and not
+# macros
+set dbu [$block getDefUnits]
+set margin 0.5
+set pad [dict create]
+foreach place $places {
+  lassign $place pair box
+  if {[dict exists $swapped_pairs $pair]} {
+    continue
+  }
+  lassign $box x1 y1 x2 y2
+  set near {}
+  foreach name $pair {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set b [$inst getBBox]
+      if {[$b xMin] <= ($x2 + $margin) * $dbu && [$b xMax] >= ($x1 - $margin) * $dbu &&
+          [$b yMin] <= ($y2 + $margin) * $dbu && [$b yMax] >= ($y1 - $margin) * $dbu} {
+        dict set pad [$inst getName] $inst
+        lappend near [$inst getName]
+      }
+    }
+  }
+  puts "marker between [lindex $pair 0] and [lindex $pair 1] at ($x1, $y1): cells [lsort -unique $near]"
+}
+if {![setting SWAP_ROOM 0]} {
+  if {[dict size $pad]} {
+    puts "SWAP_ROOM is off: [dict size $pad] cells at markers without a swap keep their places"
+  }
+  set pad [dict create]
+}
+if {$swaps == 0 && [dict size $pad] == 0} {
+  puts "no marker lies between equivalent pins of one cell or next to a placed cell of its nets: the route stays as it is"
   exit 0
+}
+if {[dict size $pad]} {
+  source [file join [file dirname [info script]] eco_procs.tcl]
+  free_pin_access [dict values $pad]
 }
 dict for {name net} $swapped_nets {
   if {[$net getWire] ne "NULL"} {
@@ -113,14 +182,14 @@ dict for {name net} $swapped_nets {
   }
 }
 
-step "Route the swapped nets in detail"
-file rename -force $report $flow_dir/5_route_drc_before_swap.rpt
+step "Route the swapped and moved cells' nets in detail"
+file rename -force $report $flow_dir/5_${stage}_drc_before_swap.rpt
 detailed_route -output_drc $report -verbose 1
 count_markers $report
 
 step "Check antennas"
-check_antennas -report_file $flow_dir/5_route_antenna.rpt
+check_antennas -report_file $flow_dir/5_${stage}_antenna.rpt
 
 step "Write the routed database"
 global_connect
-write_db $flow_dir/5_route.odb
+write_db $flow_dir/5_${stage}.odb
