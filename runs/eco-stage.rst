@@ -306,3 +306,59 @@ The route stage's own resume (``ROUTE_RESUME`` in ``flow/route.tcl`` of f723cc6)
 The last seven passes, at 3 markers, took from seconds to 12 minutes each, and the route was stopped by hand at 02:40 in its 44th pass; its database after the 43rd stays in the build cache. The pin swap of the route stage has not been tried on its markers, since this route ran through the ECO route stage, which writes no marker report before its end. A router pass on that database with every wire kept (a script outside the flow: ``detailed_route -droute_end_iter 1``, 1 thread) wrote them: a met1 short between ``_011255_`` and ``net6092`` at (121.1, 871.5) um and two met1 spacing markers between ``_011249_`` and ``net2087`` at (133.1, 863.8) um, in the band's west end, where the ECO's markers gathered before (above). Whether the two pairs enter one cell on equivalent pins was not checked.
 
 Since this commit the route stage does the same: going on from a database, the nets with extension points lose their wires, and where the router still stops on a pin without access or a diagonal wire, the shared procedure ``route_or_mend`` (``flow/eco_procs.tcl``, moved there from ``flow/eco_route.tcl``) takes the named nets' wires, writes ``5_route_retry.odb`` and exits with status 3, and ``make route`` starts the stage again in a new process, at most six times. A test of it: the old converged base route (``5_route.odb`` of a5e32c1/8a6937f) as ``ROUTE_RESUME``, ``NUM_THREADS=1``: 1,072 nets lost their wires, no stop on a pin, markers after each pass 2,281, 200, 122, 19, 11, 11, 0, in 81 minutes (attempt 1, exit 0). The retry path itself has not been taken in the route stage.
+
+Twelfth run: the kept-wire route going on, where its markers gather, and sign-off on its layout
+-----------------------------------------------------------------------------------------------
+
+The kept-wire ECO route of 96c380d (above) was stopped by the session's end after its 13th pass (868 markers). It went on from that pass's database through ``ECO_ROUTE_RESUME`` (``flow/eco_route.tcl`` of 3fcf239, 7 threads, from 05:25), which first takes the wires of the nets with extension points, here 1,338 nets. Markers after each pass:
+
+.. code-block:: text
+
+   4,124  1,046  940  849  845  810  808  694  694  675  662  661  661  599  586  487  483  1,375  744  657  498  493
+
+Going on thus costs the route its progress: 868 markers became 4,124. A router pass on the database of its 17th pass (483 markers), with every wire kept and no wire taken (a script outside the flow: ``detailed_route -droute_end_iter 1``, 4 threads), counted 486 markers and met no wire that it read as diagonal (DRT-1010). So ``ROUTE_KEEP_EXTENSIONS=1`` (774d3c3) keeps those nets' wires on a resume, in the route stage and the ECO's route, and leaves a net that the router does read as diagonal to the retry, which takes only the named nets' wires. It is off by default until the retry has taken such a net.
+
+Where the markers are. Of the 486, 469 lie in x 62 to 241 um, y 833 to 899 um, the band's west end, where the base's route also ended (above); by kind, 258 met1 shorts, 112 met1 spacing, 66 met2 shorts, 32 met2 spacing and 18 on met3 and met4. That area holds 1,109 cells with 8,094 um2 of cell area in 12,600 um2 (64.2%), no register, and only 16 cells more than the route ahead of the ECO (all diodes), so the ECO's own cells do not make the crowd; the nets that it reroutes there do. A trace of the area's cells to the registers within twelve gates (a script outside the flow) finds the sample array (``u_arrays.samples``, 432 registers), ``u_arrays.next_m`` (258), ``u_arrays.prod_m`` (189), the target thresholds and scores (124 each) behind them, and pass control's reduction registers ahead (``u_pass.g1_y``, 33; ``u_pass.g1_r``, 16): it is pass control's reduction over the sample array. Routes of this area take most of every route's tail: the base's route of the same global route held 140 markers and then 3 there for many passes.
+
+The same route with the extension-point nets' wires kept (``ROUTE_KEEP_EXTENSIONS=1``, 774d3c3, 6 threads, from the database of the 17th pass above, from 07:38): no net lost its wire, and the markers after each pass were
+
+.. code-block:: text
+
+   486  486  483  483  471  471  471  469  466  466  437  435  424  424
+
+Both routes were still running when these figures were taken; the session's stop ends them.
+
+The pin swap after the ECO, and room at a marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base route's last three markers (above) were read against the cells of their nets (a script outside the flow): the met1 short between ``_011255_`` and ``net6092`` lies on pins A2 and A3 of the a32o_1 ``_119063_``, which the function treats alike; the two spacing markers between ``_011249_`` and ``net2087`` lie where the inv_1 ``_119845_`` (pin A on ``_011249_``) abuts the a31oi_1 ``_119597_`` (pin B1 on ``net2087``), and the two nets share no cell. Since 774d3c3 ``flow/swap_pins.tcl`` also runs after the ECO's route (``SWAP_STAGE=eco``, on ``5_eco.odb`` and ``5_eco_drc.rpt``; ``make eco`` calls it), and with ``SWAP_ROOM=1`` it pads the cells of a marker's two nets within half a micron of a marker that no swap clears by a site on either side and legalizes them again, as the routes' retries do. Its test on a copy of that route (``SWAP_STAGE=eco SWAP_ROOM=1``, 1 thread): the swap of A2 and A3 of ``_119063_``; the two cells moved, by up to 10.5 um, and 7 nets lost their wires, and the decap and filler cells were taken out and put back (130,670). Pin access took 50 minutes on one thread; the router then counted
+
+.. code-block:: text
+
+   130  29  33  32  32
+
+and kept 32 markers (21 met1, 11 met2) into its stubborn-tile passes, where it was stopped by hand after 2 hours. Room at a marker thus made more markers than it took, on this route, and ``SWAP_ROOM`` is off by default; the swap alone was not run on its own, so whether it clears the short is not shown.
+
+Sign-off on the layout of the 12th pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see what the ECO's repairs give ahead of a converged route, the final stage (``flow/finish.tcl`` of 774d3c3, 6 threads, 8 minutes) was run on the database of that route's 12th pass (435 router markers: shorts and spacing misses in the band's west end, so the routing and DRC checks would fail and were not run), and sign-off was run on its files in two parts, ``--only timing`` (``-j 4``) and ``--only antenna,placement,power,ir`` (``-j 2``). A run with ``--only`` is no sign-off. Against the sign-off of the route ahead of the ECO (``runs/signoff-route.rst``, the old route of a5e32c1/8a6937f):
+
+.. code-block:: text
+
+   check        route ahead of the ECO                  ECO layout, 435 router markers
+   slack        setup -1.228 ns, 20 endpoints           setup -0.379 ns at ss, 8 endpoints, 1.683 ns in all
+                hold met (0.023 ns)                     hold -0.028 ns at tt (3), -0.055 ns at ff (12)
+   electrical   12,535 pins over slew at ss, 80 cap     505 over slew at ss, 143 at tt, 35 at ff; 14 over cap at ss
+   antenna      152 nets, worst ratio 850               30 nets, 7 into SRAM data inputs
+   clocks       pass                                    pass (port registers within 0.090 ns, clock slew 132 ps at tt)
+   placement, power, ir, parasitics, corners, constrained, sdc, exceptions: pass (power 159.9 mW)
+
+The worst setup path is ``u_pass.den_raw[24]`` to ``u_pass.g1_y[15]``, pass control's reduction, whose nets run through the crowded area; the hold misses are scan data inputs (``u_arrays.prod_m[111]`` to ``u_arrays.next_m[52]``'s SCD). The slow corner's slew report names 603 pins on 184 nets (scripts outside the flow, on the final database, the route's database ahead of the ECO and the two extractions):
+
+- 144 of the pins are diodes, on 20 nets; 8 of those nets got diodes in the ECO's antenna repair, which runs after its slew repair, so nothing repaired the slews that they bring. ``flow/eco.tcl`` now runs ``repair_design`` again after the diodes, with a margin of 20% on slew and capacitance (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), as the global route stage has done since f723cc6.
+- 47 nets carry over 20% more capacitance at the slow corner than in the extraction ahead of the repairs (``net6152`` 0.162 to 0.652 pF, ``net2114`` 0.065 to 0.436 pF, ``reg_rdata[17]`` 0.014 to 0.227 pF): rerouted nets of a route that had not converged, whose detours may still change.
+- 11 nets are new, and the other 126 kept their capacitance within 20%; why the first repair left those was not traced.
+- 93 of the pins lie in the crowded area.
+
+The project's clock check on the same files (``scripts/clock_skew.tcl``, as ``make clock-skew-final`` runs it): core_clk skew 0.582 ns and insertion 4.021 ns at the slow corner (at ``bc_t[14]``), against 0.4 and 4.0 ns, with the earliest sink ``u_lane3.w_row[34]`` at 3.439 ns; clock slew 132 ps at typical, every register clock pin within 150 ps. The ECO's balance had expected arrivals from 3.582 to 3.910 ns (skew 0.328 ns) on its placement estimate of the new buffers' wires; the old route read 0.644 and 3.925 ns. The balance thus took a tenth of a nanosecond off the skew and missed its own window on both sides; which of its buffers' wires routed longer than their estimate was not traced.
