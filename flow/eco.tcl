@@ -126,6 +126,30 @@ step "Repair antennas"
 set before [cell_states]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -diode_only -allow_congestion
 global_route -start_incremental
+
+# Repair the slews and loads that the diodes add
+# The repairs above run ahead of the diodes, and nothing repaired the slews
+# that the diodes bring. Sign-off on the layout of this stage at 774d3c3
+# (its route stopped at 435 router markers) found 505 pins over the slew
+# limit at the slow corner, on 184 nets; 20 of those nets carry diodes
+# (144 of the pins are diodes), 8 of them diodes that this repair added
+# (runs/eco-stage.rst). So repair_design runs again with the diodes in
+# place, as the global route stage does since f723cc6, and the counts
+# before and after it are written. ECO_SLEW_MARGIN and ECO_CAP_MARGIN
+# (percent) give it a margin, 0 by default. On the base's route of f723cc6
+# (ECO stage of 774d3c3 with this step, 4 threads) the flow's extraction
+# counted 96 pins over slew after the diodes; without a margin the repair
+# found 21 slew violations and changed no cell (96 after it), and with a
+# margin of 20% it found 1,571, resized 1,356 cells and added 130 buffers,
+# and the legalization after it left 11,582 nets to route again, against
+# 517 without the step. So on that route this step repairs nothing at its
+# default; why the 21 stay was not traced.
+step "Repair slews and loads after the diodes"
+puts "after the diodes: slew violations [sta::max_slew_violation_count],\
+  capacitance violations [sta::max_capacitance_violation_count]"
+repair_design -slew_margin [setting ECO_SLEW_MARGIN 0] -cap_margin [setting ECO_CAP_MARGIN 0] -verbose
+puts "after the repair: slew violations [sta::max_slew_violation_count],\
+  capacitance violations [sta::max_capacitance_violation_count]"
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 lassign [unwire_changed_cells $before] changed moved_nets

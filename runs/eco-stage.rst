@@ -337,7 +337,13 @@ The base route's last three markers (above) were read against the cells of their
 
    130  29  33  32  32
 
-and kept 32 markers (21 met1, 11 met2) into its stubborn-tile passes, where it was stopped by hand after 2 hours. Room at a marker thus made more markers than it took, on this route, and ``SWAP_ROOM`` is off by default; the swap alone was not run on its own, so whether it clears the short is not shown.
+and kept 32 markers (21 met1, 11 met2) into its stubborn-tile passes, where it was stopped by hand after 2 hours. Room at a marker thus made more markers than it took, on this route, and ``SWAP_ROOM`` is off by default. The swap alone on another copy (``SWAP_STAGE=eco``, 4 threads; pin access 11 minutes): the same swap, the two other cells in place, and then
+
+.. code-block:: text
+
+   18  12  14  14  10  10
+
+markers (10 on met1, 8 of them shorts) after six passes, still routing at the stop. So on this route, in the band's west end, rerouting the two swapped nets alone made more markers than the one that the swap was for; on the strip revision's route the same step had ended with none.
 
 Sign-off on the layout of the 12th pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,9 +362,22 @@ To see what the ECO's repairs give ahead of a converged route, the final stage (
 
 The worst setup path is ``u_pass.den_raw[24]`` to ``u_pass.g1_y[15]``, pass control's reduction, whose nets run through the crowded area; the hold misses are scan data inputs (``u_arrays.prod_m[111]`` to ``u_arrays.next_m[52]``'s SCD). The slow corner's slew report names 603 pins on 184 nets (scripts outside the flow, on the final database, the route's database ahead of the ECO and the two extractions):
 
-- 144 of the pins are diodes, on 20 nets; 8 of those nets got diodes in the ECO's antenna repair, which runs after its slew repair, so nothing repaired the slews that they bring. ``flow/eco.tcl`` now runs ``repair_design`` again after the diodes, with a margin of 20% on slew and capacitance (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), as the global route stage has done since f723cc6.
+- 144 of the pins are diodes, on 20 nets; 8 of those nets got diodes in the ECO's antenna repair, which runs after its slew repair, so nothing repaired the slews that they bring. ``flow/eco.tcl`` now runs ``repair_design`` again after the diodes, as the global route stage has done since f723cc6 (below).
 - 47 nets carry over 20% more capacitance at the slow corner than in the extraction ahead of the repairs (``net6152`` 0.162 to 0.652 pF, ``net2114`` 0.065 to 0.436 pF, ``reg_rdata[17]`` 0.014 to 0.227 pF): rerouted nets of a route that had not converged, whose detours may still change.
 - 11 nets are new, and the other 126 kept their capacitance within 20%; why the first repair left those was not traced.
 - 93 of the pins lie in the crowded area.
+
+The new step was run in the ECO stage on the same route (``flow/eco.tcl`` of 774d3c3 with the step, 4 threads, up to ``5_eco_placed.odb``), twice:
+
+.. code-block:: text
+
+   after the diodes: slew violations 96, capacitance violations 0     (the flow's extraction and estimates)
+   margin 0%:   [INFO RSZ-0034] Found 21 slew violations.   no cell changed; 96 after it
+                antenna legalization: 517 nets to reroute; ahead of detailed routing: 2110 cells, 1965 nets (as before)
+   margin 20%:  [INFO RSZ-0034] Found 1571 slew violations.  [INFO RSZ-0036] Found 13 capacitance violations.
+                [INFO RSZ-0039] Resized 1356 instances.  [INFO RSZ-0038] Inserted 130 buffers in 231 nets.
+                after the repair: slew violations 54; antenna legalization: 11582 nets to reroute (stopped there)
+
+So the flow's own count after the diodes (96 pins) is a fifth of sign-off's on the routed layout (505), and at its default of no margin the step changes nothing; with a margin of 20% it gives 11,582 nets to route again. The step stays with no margin, for its counts; why repair_design leaves the 21 violations, and why the flow's count and sign-off's differ this much, were not traced.
 
 The project's clock check on the same files (``scripts/clock_skew.tcl``, as ``make clock-skew-final`` runs it): core_clk skew 0.582 ns and insertion 4.021 ns at the slow corner (at ``bc_t[14]``), against 0.4 and 4.0 ns, with the earliest sink ``u_lane3.w_row[34]`` at 3.439 ns; clock slew 132 ps at typical, every register clock pin within 150 ps. The ECO's balance had expected arrivals from 3.582 to 3.910 ns (skew 0.328 ns) on its placement estimate of the new buffers' wires; the old route read 0.644 and 3.925 ns. The balance thus took a tenth of a nanosecond off the skew and missed its own window on both sides; which of its buffers' wires routed longer than their estimate was not traced.

@@ -127,3 +127,6 @@ base: ECO route going on with the extension-point nets' wires kept,ECO detailed 
 base: final stage and sign-off in parts on the ECO route's 12th pass,final stage and signoff --only timing / antenna placement power ir,774d3c3 (NUM_THREADS=6; -j 4 and -j 2),-0.379,-1.683,-0.055,1048,"435 router markers (not checked); 505 pins over slew at ss, 30 antenna nets; clocks pass; own clock check 0.582 ns skew, 4.021 ns insertion",892410,eco-stage.rst
 base: pin swap with room at markers on the 3-marker route,pin swap after the ECO,774d3c3 with SWAP_STAGE=eco SWAP_ROOM=1 (NUM_THREADS=1),not read,not read,not read,1048,"3 markers became 130 then 32 for the stubborn-tile passes; stopped by hand",892410,eco-stage.rst
 strip revision: route going on from its 11th pass,detailed route,3fcf239 route.tcl with ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,649,"1,357 extension-point nets unwired; 4,967 markers after the first pass, 1,359 after 14; running at the stop",892410,place-strip-chains.rst
+base: ECO stage with a slew repair after the diodes at a 20% margin,ECO repairs,774d3c3 with the step and ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 (NUM_THREADS=4),not read,not read,not read,1048,"96 slew pins after the diodes; 1,356 resized and 130 buffers; 11,582 nets to reroute at the diodes' legalization; stopped there",892410,eco-stage.rst
+base: ECO stage with a slew repair after the diodes at no margin,ECO repairs,774d3c3 with the step (NUM_THREADS=4),not read,not read,not read,1048,"21 slew violations found and no cell changed; 2,110 cells and 1,965 nets as without the step",892410,eco-stage.rst
+base: pin swap alone on the 3-marker route,pin swap after the ECO,774d3c3 with SWAP_STAGE=eco (NUM_THREADS=4),not read,not read,not read,1048,"the a32o_1 swap; 18 markers after the first pass, 10 after six; running at the stop",892410,eco-stage.rst
