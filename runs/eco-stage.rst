@@ -314,7 +314,7 @@ The kept-wire ECO route of 96c380d (above) was stopped by the session's end afte
 
 .. code-block:: text
 
-   4,124  1,046  940  849  845  810  808  694  694  675  662  661  661  599  586  487  483  1,375  744  657  498  493
+   4,124  1,046  940  849  845  810  808  694  694  675  662  661  661  599  586  487  483  1,375  744  657  498  493  493
 
 Going on thus costs the route its progress: 868 markers became 4,124. A router pass on the database of its 17th pass (483 markers), with every wire kept and no wire taken (a script outside the flow: ``detailed_route -droute_end_iter 1``, 4 threads), counted 486 markers and met no wire that it read as diagonal (DRT-1010). So ``ROUTE_KEEP_EXTENSIONS=1`` (774d3c3) keeps those nets' wires on a resume, in the route stage and the ECO's route, and leaves a net that the router does read as diagonal to the retry, which takes only the named nets' wires. It is off by default until the retry has taken such a net.
 
@@ -324,9 +324,9 @@ The same route with the extension-point nets' wires kept (``ROUTE_KEEP_EXTENSION
 
 .. code-block:: text
 
-   486  486  483  483  471  471  471  469  466  466  437  435  424  424
+   486  486  483  483  471  471  471  469  466  466  437  435  424  424  410  393  361  1,134  769
 
-Both routes were still running when these figures were taken; the session's stop ends them.
+The first was stopped by hand at 09:36 after its 23rd pass, to free its threads; the second was still running at 10:02, when these figures were taken, and the session's stop ends it. Both came down in the tail more slowly than the base's route of the same global route ahead of the ECO, and both jumped back once (to 1,375 and 1,134) in a pass that rips up more.
 
 The pin swap after the ECO, and room at a marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,6 +366,7 @@ The worst setup path is ``u_pass.den_raw[24]`` to ``u_pass.g1_y[15]``, pass cont
 - 47 nets carry over 20% more capacitance at the slow corner than in the extraction ahead of the repairs (``net6152`` 0.162 to 0.652 pF, ``net2114`` 0.065 to 0.436 pF, ``reg_rdata[17]`` 0.014 to 0.227 pF): rerouted nets of a route that had not converged, whose detours may still change.
 - 11 nets are new, and the other 126 kept their capacitance within 20%; why the first repair left those was not traced.
 - 93 of the pins lie in the crowded area.
+- Against the flow's extraction of the route ahead of the ECO, read with the same SDC (448 pins over slew at the slow corner, ``report_check_types -max_slew -violators``), 392 of those pins are no longer listed, 56 still are, and 547 are new. The final stage's own count on the ECO layout is 496. So the ECO repaired most of the misses that it saw, and most of what sign-off lists came with the ECO's route, which had not converged.
 
 The new step was run in the ECO stage on the same route (``flow/eco.tcl`` of 774d3c3 with the step, 4 threads, up to ``5_eco_placed.odb``), twice:
 
@@ -378,6 +379,19 @@ The new step was run in the ECO stage on the same route (``flow/eco.tcl`` of 774
                 [INFO RSZ-0039] Resized 1356 instances.  [INFO RSZ-0038] Inserted 130 buffers in 231 nets.
                 after the repair: slew violations 54; antenna legalization: 11582 nets to reroute (stopped there)
 
-So the flow's own count after the diodes (96 pins) is a fifth of sign-off's on the routed layout (505), and at its default of no margin the step changes nothing; with a margin of 20% it gives 11,582 nets to route again. The step stays with no margin, for its counts; why repair_design leaves the 21 violations, and why the flow's count and sign-off's differ this much, were not traced.
+So the flow's own count after the diodes (96 pins, on placement estimates of the changed nets) is a fifth of its count on the routed layout (496; sign-off 505), of which 547 pins came with the route (above), and at its default of no margin the step changes nothing; with a margin of 20% it gives 11,582 nets to route again. The step stays with no margin, for its counts; why repair_design leaves the 21 violations, and which part of the route's new misses would stay once it converges, were not traced.
 
-The project's clock check on the same files (``scripts/clock_skew.tcl``, as ``make clock-skew-final`` runs it): core_clk skew 0.582 ns and insertion 4.021 ns at the slow corner (at ``bc_t[14]``), against 0.4 and 4.0 ns, with the earliest sink ``u_lane3.w_row[34]`` at 3.439 ns; clock slew 132 ps at typical, every register clock pin within 150 ps. The ECO's balance had expected arrivals from 3.582 to 3.910 ns (skew 0.328 ns) on its placement estimate of the new buffers' wires; the old route read 0.644 and 3.925 ns. The balance thus took a tenth of a nanosecond off the skew and missed its own window on both sides; which of its buffers' wires routed longer than their estimate was not traced.
+The project's clock check on the same files (``scripts/clock_skew.tcl``, as ``make clock-skew-final`` runs it): core_clk skew 0.582 ns and insertion 4.021 ns at the slow corner (at ``bc_t[14]``), against 0.4 and 4.0 ns, with the earliest sink ``u_lane3.w_row[34]`` at 3.439 ns; clock slew 132 ps at typical, every register clock pin within 150 ps. The ECO's balance had expected arrivals from 3.582 to 3.910 ns (skew 0.328 ns) on its placement estimate of the new buffers' wires; the old route read 0.644 and 3.925 ns. The balance thus took a tenth of a nanosecond off the skew and missed its own window on both sides. Two clock paths, read at the slow corner on the route ahead of the ECO (the flow's extraction) and on the ECO layout (the final SPEF), with the SDC's derates, late for a capture clock and early for a launch clock (a script outside the flow, ``report_checks -format full_clock_expanded`` on a hold path into each sink), show why:
+
+.. code-block:: text
+
+                                           ahead of the ECO        ECO layout
+   clkbuf_trunk_port_clk/X (launch)        0.564 ns, 0.371 pF      0.469 ns, 0.281 pF
+   bc_t[14] clock pin (capture)            3.643 ns                4.021 ns   behind clkbuf_balance_4 (clkbuf_16) at spoke 17
+   u_arrays.targets[14] clock pin (launch) 3.046 ns                3.288 ns   behind clkbuf_balance_5 (clkbuf_4) at spoke 16
+   u_lane3.w_row[34] clock pin (launch)    3.248 ns                3.112 ns   no balance buffer (spoke 14)
+
+- The balance puts its buffers at the inputs of the trunk's spokes, so the port's trunk buffer drives less (0.281 pF in place of 0.371) and is faster, and every sink not behind a balance buffer arrives about 0.1 ns earlier: the early side of the window moves down.
+- A spoke's subtree holds early and late sinks together: spoke 17's subtree, delayed 0.38 ns by its balance buffer (0.613 ns through the clkbuf_16, whose input slew is the port trunk's 0.438 ns), holds bc_t[14], which went from 3.643 to 4.021 ns, past the window's top (3.890 ns) and the 4.0 ns budget.
+
+So the balance's expected arrivals left out both the port trunk's new load and the late sinks under a delayed spoke. A balance at the spokes wants the trunk's delay computed again after each insertion and the latest sink of a subtree held under the window's top; neither was tried.

@@ -253,10 +253,10 @@ The strip revision's global route with the slew repair after the diodes (``runs/
 It was going on at the session's stop, which ends it; its databases stay in the build cache, outside the repository.
 
 
-It went on from the database of its 11th pass (2,332 markers) through the route stage's resume (``flow/route.tcl`` of 3fcf239, ``ROUTE_RESUME``, 7 threads, from 05:25), which took the wires of 1,357 nets with extension points first. Markers after each pass, to 09:00:
+It went on from the database of its 11th pass (2,332 markers) through the route stage's resume (``flow/route.tcl`` of 3fcf239, ``ROUTE_RESUME``, 7 threads, from 05:25), which took the wires of 1,357 nets with extension points first. Markers after each pass:
 
 .. code-block:: text
 
-   4,967  2,699  2,549  2,326  2,265  2,214  2,148  2,121  2,045  1,999  1,811  1,606  1,519  1,359
+   4,967  2,699  2,549  2,326  2,265  2,214  2,148  2,121  2,045  1,999  1,811  1,606  1,519  1,359  1,288  1,249
 
-No stop on a pin came up, so the retry path was not taken. It was going on at the session's stop; where its markers lie was not read.
+(16 passes to 10:02; paused with SIGSTOP from 09:37 to 09:58 while a CI run took the threads). No stop on a pin came up, so the retry path was not taken. It was going on at the session's stop; where its markers lie was not read.

@@ -122,11 +122,11 @@ base: ECO probe routed keeping the other nets' wires,ECO detailed route,f723cc6 
 base: ECO with the route's own wires copied and given back,ECO repairs and detailed route,96c380d with ECO_ROUTE_KEEP_WIRES=1 (NUM_THREADS=7),not read,not read,not read,1048,"22,223 markers after the first pass, 1,551 after 11; running at the stop",892410,eco-stage.rst
 route stage resume test on the old converged base route,detailed route,fdfd3a3 route.tcl with ROUTE_RESUME (NUM_THREADS=1),not read,not read,not read,842,"0 markers after 7 passes, 1,072 nets rerouted; 81 min",892410,eco-stage.rst
 strip revision: detailed route of the slew-repaired global route,detailed route,f723cc6 route stage (NUM_THREADS=7),not read,not read,not read,649,"2,332 markers after 11 passes; paused for the base's ECO and CI; running at the stop",892410,place-strip-chains.rst
-base: kept-wire ECO route going on from its 13th pass,ECO detailed route,3fcf239 with ECO_ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,1048,"1,338 extension-point nets unwired; 4,124 markers after the first pass, 493 after 22; running at the stop",892410,eco-stage.rst
-base: ECO route going on with the extension-point nets' wires kept,ECO detailed route,774d3c3 with ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=6),not read,not read,not read,1048,"486 markers after the first pass, 424 after 14; running at the stop",892410,eco-stage.rst
+base: kept-wire ECO route going on from its 13th pass,ECO detailed route,3fcf239 with ECO_ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,1048,"1,338 extension-point nets unwired; 4,124 markers after the first pass, 493 after 23; stopped by hand",892410,eco-stage.rst
+base: ECO route going on with the extension-point nets' wires kept,ECO detailed route,774d3c3 with ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=6),not read,not read,not read,1048,"486 markers after the first pass, 361 after 17, 769 after 19; running at the stop",892410,eco-stage.rst
 base: final stage and sign-off in parts on the ECO route's 12th pass,final stage and signoff --only timing / antenna placement power ir,774d3c3 (NUM_THREADS=6; -j 4 and -j 2),-0.379,-1.683,-0.055,1048,"435 router markers (not checked); 505 pins over slew at ss, 30 antenna nets; clocks pass; own clock check 0.582 ns skew, 4.021 ns insertion",892410,eco-stage.rst
 base: pin swap with room at markers on the 3-marker route,pin swap after the ECO,774d3c3 with SWAP_STAGE=eco SWAP_ROOM=1 (NUM_THREADS=1),not read,not read,not read,1048,"3 markers became 130 then 32 for the stubborn-tile passes; stopped by hand",892410,eco-stage.rst
-strip revision: route going on from its 11th pass,detailed route,3fcf239 route.tcl with ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,649,"1,357 extension-point nets unwired; 4,967 markers after the first pass, 1,359 after 14; running at the stop",892410,place-strip-chains.rst
+strip revision: route going on from its 11th pass,detailed route,3fcf239 route.tcl with ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,649,"1,357 extension-point nets unwired; 4,967 markers after the first pass, 1,249 after 16; running at the stop",892410,place-strip-chains.rst
 base: ECO stage with a slew repair after the diodes at a 20% margin,ECO repairs,774d3c3 with the step and ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 (NUM_THREADS=4),not read,not read,not read,1048,"96 slew pins after the diodes; 1,356 resized and 130 buffers; 11,582 nets to reroute at the diodes' legalization; stopped there",892410,eco-stage.rst
 base: ECO stage with a slew repair after the diodes at no margin,ECO repairs,774d3c3 with the step (NUM_THREADS=4),not read,not read,not read,1048,"21 slew violations found and no cell changed; 2,110 cells and 1,965 nets as without the step",892410,eco-stage.rst
 base: pin swap alone on the 3-marker route,pin swap after the ECO,774d3c3 with SWAP_STAGE=eco (NUM_THREADS=4),not read,not read,not read,1048,"the a32o_1 swap; 18 markers after the first pass, 10 after six; running at the stop",892410,eco-stage.rst
