@@ -9,26 +9,32 @@
 # delay at their head until every sink falls in a window below the latest
 # arrival.
 #
-# clock_balance walks the clock's tree from its port, takes the latest slow
-# arrival U over its sinks (register and SRAM clock pins) from the extracted
-# parasitics, and asks every sink to arrive at U - window or later while none
-# passes U - top_margin. From the top down, a node (clock buffer or clock
-# gate) whose sinks are all early and spread less than the window gets clock
-# buffers in front of its clock input, one at a time; each is sized for the
-# smallest delay that still reaches the window, and one that overshoots the
-# room left under U - top_margin at every size is taken out again. A node
-# whose sinks spread wider passes the question on to its children, and a
-# register on its output net gets the buffers itself. SRAM clock pins are
-# left as they are.
+# clock_balance walks the clock's tree from its port and times it with every
+# clock net estimated from placement, each sink's arrival carrying its
+# difference between the extraction and that estimate as a fixed offset, so
+# that it starts from the extracted arrivals (take_offsets). It takes the
+# latest slow arrival U over the sinks (register and SRAM clock pins) and asks
+# every sink to arrive at U - window or later while none passes U -
+# top_margin. From the top down, a node (clock buffer or clock gate) whose
+# sinks are all early and spread less than the window gets clock buffers in
+# front of its clock input, one at a time; each is sized for the smallest
+# delay that still reaches the window, and one that overshoots the room left
+# under U - top_margin at every size is taken out again. A node whose sinks
+# spread wider passes the question on to its children, and a register on its
+# output net gets the buffers itself. SRAM clock pins are left as they are.
 #
 # Each shift is measured at a sink under the node, as the change of its
-# arrival. The net in front of the node is estimated from placement before
-# the first measurement and after every change, so that its estimate, not the
-# difference between extraction and estimate, enters both ends: in a trial
-# that kept the extraction before and the estimate after, the spokes' arrivals
-# drifted 0.23 ns early over 27 changes to the trunk net. New nets, a
-# buffer's length long, are estimated too. The caller legalizes the buffers
-# and routes their nets.
+# arrival between two estimates. A buffer at a node's input also changes the
+# load on the net in front of it, so the other branches on that net move
+# too: on the slew-repaired base route, 24 buffers at the trunk's spokes took
+# every sink about 0.2 ns earlier, the latest from 3.910 to 3.676 ns, which
+# the sum of the measured shifts did not show. So every sink is measured
+# again after a pass down the tree, the window is hung again from the latest
+# sink as measured then, and passes go on until one adds no buffer. A new
+# estimate on a net whose cells did not change does not reach the stored
+# delays by itself, so the delays are invalidated after it; before that was
+# done, each first shift was measured from the extracted net to the
+# estimated one. The caller legalizes the buffers and routes their nets.
 
 namespace eval balance {
   variable corner slow
@@ -37,6 +43,10 @@ namespace eval balance {
   variable prefix clkbuf_balance
   variable parent
   array set parent {}
+  variable offset
+  array set offset {}
+  variable changed
+  array set changed {}
 }
 
 # Late arrival of a rising clock edge at an instance pin, in ns
@@ -65,7 +75,11 @@ proc balance::arrival {iterm} {
   return [expr {$latest * 1e9}]
 }
 
-proc balance::estimate {net} {
+proc balance::estimate {net {record 1}} {
+  variable changed
+  if {$record} {
+    set changed([$net getName]) 1
+  }
   set sta_net [sta::find_net [$net getName]]
   if {$sta_net eq "NULL" || $sta_net eq ""} {
     error "no net [$net getName] in the timing graph"
@@ -100,6 +114,8 @@ proc balance::insert {iterm master} {
 proc balance::remove {iterm buffer} {
   set net [[$buffer findITerm A] getNet]
   set out [$iterm getNet]
+  variable changed
+  unset -nocomplain changed([$out getName])
   $iterm disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $out
@@ -153,8 +169,12 @@ proc balance::resize {buffer master} {
 # Fills kids (node iterm to child node iterms) and sinks (node to sink
 # iterms); a node is the clock input of a buffer or clock gate, and the root
 # is the port.
-proc balance::walk {port_name kids_name sinks_name} {
+proc balance::walk {port_name kids_name sinks_name {nets_name ""}} {
   upvar $kids_name kids $sinks_name sinks
+  if {$nets_name ne ""} {
+    upvar $nets_name nets
+  }
+  set nets {}
   variable parent
   array unset parent
   set block [ord::get_db_block]
@@ -166,6 +186,7 @@ proc balance::walk {port_name kids_name sinks_name} {
   while {[llength $queue]} {
     set queue [lassign $queue item]
     lassign $item net up
+    lappend nets $net
     set kids($up) {}
     set sinks($up) {}
     foreach iterm [$net getITerms] {
@@ -200,8 +221,12 @@ proc balance::measure {kids_name sinks_name arrival_name lo_name hi_name first_n
   set low ""
   set high ""
   set low_sink ""
+  variable offset
   foreach sink $sinks($node) {
     set time [arrival $sink]
+    if {[info exists offset($sink)]} {
+      set time [expr {$time + $offset($sink)}]
+    }
     set arrival($sink) $time
     if {$low eq "" || $time < $low} {
       set low $time
@@ -229,43 +254,49 @@ proc balance::measure {kids_name sinks_name arrival_name lo_name hi_name first_n
   }
 }
 
-# Shift given to a sink by the delayed input at or above it
-# Only one input on a sink's way up is delayed, since a delayed node's
-# subtree is not visited again.
-proc balance::shift_above {sink shifted_name} {
-  upvar $shifted_name shifted
-  variable parent
-  set node $sink
-  while {$node ne "root"} {
-    if {[info exists shifted($node)]} {
-      return $shifted($node)
-    }
-    set node $parent($node)
-  }
-  return 0.0
-}
-
-proc clock_balance {port_name window top_margin} {
-  set db [ord::get_db]
-  set balance::sizes {}
-  foreach size {1 2 4 8 16} {
-    lappend balance::sizes [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
-  }
+# Time the tree with every clock net estimated, and the extraction as offsets
+# Each sink's arrival is its estimated arrival plus its difference between
+# extraction and estimate at the start. A change to a net in front of a node
+# then moves every sink that the net reaches, under the node or not, by the
+# difference of two estimates, and the re-measured arrivals carry the
+# change's effect on the other branches too.
+proc balance::take_offsets {port_name} {
+  variable offset
+  array unset offset
   array set kids {}
   array set sinks {}
-  balance::walk $port_name kids sinks
-  report_worst_slack -max -digits 3
-  array set arrival {}
+  walk $port_name kids sinks nets
+  array set extracted {}
   array set lo {}
   array set hi {}
   array set first {}
-  balance::measure kids sinks arrival lo hi first root
-  set latest $hi(root)
-  set floor [expr {$latest - $window}]
-  set ceiling [expr {$latest - $top_margin}]
-  puts [format "clock balance: %d sinks of %s from %.3f to %.3f ns at the slow corner, window %.3f to %.3f ns" \
-    [array size arrival] $port_name $lo(root) $latest $floor $ceiling]
-  array set shifted {}
+  measure kids sinks extracted lo hi first root
+  foreach net $nets {
+    estimate $net 0
+  }
+  # A new estimate on an unchanged net does not reach the stored delays
+  sta::delays_invalid
+  array set estimated {}
+  measure kids sinks estimated lo hi first root
+  set spread_low ""
+  set spread_high ""
+  foreach sink [array names extracted] {
+    set offset($sink) [expr {$extracted($sink) - $estimated($sink)}]
+    if {$spread_low eq "" || $offset($sink) < $spread_low} {
+      set spread_low $offset($sink)
+    }
+    if {$spread_high eq "" || $offset($sink) > $spread_high} {
+      set spread_high $offset($sink)
+    }
+  }
+  puts [format "clock balance: %d clock nets estimated; extraction less estimate at the sinks from %.3f to %.3f ns" \
+    [llength $nets] $spread_low $spread_high]
+}
+
+# One pass down the tree: delay every early node into the window
+# Returns the buffers kept and the inputs that stayed short.
+proc balance::pass {port_name floor ceiling} {
+  survey $port_name kids sinks arrival lo hi first
   set buffers 0
   set inputs 0
   set short 0
@@ -295,8 +326,9 @@ proc clock_balance {port_name window top_margin} {
       lassign $item input ref low high
       set need [expr {$floor - $low}]
       set room [expr {$ceiling - $high}]
-      lassign [balance::delay_input $input $ref $need $room] kept shift
-      set shifted($input) $shift
+      lassign [delay_input $input $ref $need $room] kept shift
+      puts [format "clock balance: %s/%s from %.3f-%.3f ns, need %.3f, room %.3f: %d buffers, shift %.3f ns" \
+        [[$input getInst] getName] [[$input getMTerm] getName] $low $high $need $room $kept $shift]
       incr buffers $kept
       incr inputs
       if {$shift < $need} {
@@ -304,20 +336,78 @@ proc clock_balance {port_name window top_margin} {
       }
     }
   }
-  # The spread that the extracted arrivals and the measured shifts give
-  set earliest ""
-  set latest ""
-  foreach sink [array names arrival] {
-    set time [expr {$arrival($sink) + [balance::shift_above $sink shifted]}]
-    if {$earliest eq "" || $time < $earliest} {
-      set earliest $time
-    }
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
+  return [list $buffers $inputs $short]
+}
+
+# Earliest and latest arrival over the sinks, with the offsets
+proc balance::spread {port_name} {
+  survey $port_name kids sinks arrival lo hi first
+  return [list $lo(root) $hi(root)]
+}
+
+# Walk the tree and measure every sink, into the caller's arrays
+proc balance::survey {port_name kids_name sinks_name arrival_name lo_name hi_name first_name} {
+  upvar $kids_name kids $sinks_name sinks $arrival_name arrival $lo_name lo $hi_name hi \
+    $first_name first
+  array set kids {}
+  array set sinks {}
+  walk $port_name kids sinks
+  array set arrival {}
+  array set lo {}
+  array set hi {}
+  array set first {}
+  measure kids sinks arrival lo hi first root
+}
+
+# Balance the clock of a port
+# Passes go down the tree until one adds no buffer, at most max_passes; each
+# starts from every sink measured again, so that a pass sees what the
+# buffers of the passes before it did to the other branches (a buffer at a
+# spoke's input lightens the trunk, and every other spoke arrives earlier).
+# The window stays where the extraction put it. restore is a script that
+# reads the extraction again at the end; the nets that the balance changed
+# or made are then estimated again over it.
+proc clock_balance {port_name window top_margin {restore ""} {max_passes 3}} {
+  set db [ord::get_db]
+  set balance::sizes {}
+  foreach size {1 2 4 8 16} {
+    lappend balance::sizes [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
   }
-  puts [format "clock balance: %d buffers at %d clock inputs, %d inputs short of the window;\
-    expected arrivals from %.3f to %.3f ns, skew %.3f ns" \
-    $buffers $inputs $short $earliest $latest [expr {$latest - $earliest}]]
+  array unset balance::changed
+  report_worst_slack -max -digits 3
+  balance::take_offsets $port_name
+  lassign [balance::spread $port_name] earliest latest
+  puts [format "clock balance: sinks of %s from %.3f to %.3f ns at the slow corner" \
+    $port_name $earliest $latest]
+  set buffers 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    # The window hangs from the latest sink as measured now
+    set floor [expr {$latest - $window}]
+    set ceiling [expr {$latest - $top_margin}]
+    if {$earliest >= $floor} break
+    puts [format "clock balance: pass %d, window %.3f to %.3f ns" $pass $floor $ceiling]
+    lassign [balance::pass $port_name $floor $ceiling] added inputs short
+    incr buffers $added
+    lassign [balance::spread $port_name] earliest latest
+    puts [format "clock balance: pass %d, %d buffers at %d clock inputs, %d short of the window;\
+      arrivals measured again from %.3f to %.3f ns, skew %.3f ns" \
+      $pass $added $inputs $short $earliest $latest [expr {$latest - $earliest}]]
+    if {$added == 0} break
+  }
+  if {$restore ne ""} {
+    uplevel #0 $restore
+    set nets 0
+    foreach name [array names balance::changed] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL"} {
+        balance::estimate $net 0
+        incr nets
+      }
+    }
+    sta::delays_invalid
+    puts "clock balance: extraction read again, $nets changed clock nets estimated over it"
+  }
+  puts [format "clock balance: %d buffers; expected arrivals from %.3f to %.3f ns, skew %.3f ns" \
+    $buffers $earliest $latest [expr {$latest - $earliest}]]
   return $buffers
 }

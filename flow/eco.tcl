@@ -68,7 +68,14 @@ if {$clock_window > 0} {
   if {![regexp {create_clock -name core_clk [^\n]*\[get_ports (\w+)\]} $sdc_text -> clock_port]} {
     error "$sdc_func names no port for core_clk"
   }
-  clock_balance $clock_port $clock_window 0.02
+  # The balance times the tree on estimates; the extraction is read again
+  # after it, and the nets that it changed are estimated over that.
+  set clock_top_margin [setting ECO_CLOCK_TOP_MARGIN 0.02]
+  clock_balance $clock_port $clock_window $clock_top_margin {
+    foreach corner $::corners {
+      read_spef -corner $corner $::flow_dir/5_eco_before_$corner.spef
+    }
+  }
 }
 
 # Repair slews, loads and fanout first
