@@ -395,3 +395,29 @@ The project's clock check on the same files (``scripts/clock_skew.tcl``, as ``ma
 - A spoke's subtree holds early and late sinks together: spoke 17's subtree, delayed 0.38 ns by its balance buffer (0.613 ns through the clkbuf_16, whose input slew is the port trunk's 0.438 ns), holds bc_t[14], which went from 3.643 to 4.021 ns, past the window's top (3.890 ns) and the 4.0 ns budget.
 
 So the balance's expected arrivals left out both the port trunk's new load and the late sinks under a delayed spoke. A balance at the spokes wants the trunk's delay computed again after each insertion and the latest sink of a subtree held under the window's top; neither was tried.
+
+Thirteenth run: the kept-wire route going on from its best pass, and the ECO with the corrected balance
+-------------------------------------------------------------------------------------------------------
+
+The second route of the twelfth run above went on after its 19th pass to 686 markers in its 20th, and the session's stop ended it. The database of its 17th pass (361 markers, ``drt_iter16.odb``, the best of the run) was taken on through ``ECO_ROUTE_RESUME`` with ``ROUTE_KEEP_EXTENSIONS=1`` (``flow/eco_route.tcl`` of e1d1fe1, 7 threads, from 10:50); no net lost its wire, and the markers after each pass were
+
+.. code-block:: text
+
+   364  364  361  361  361  361  361  361  360  340  335  335  335  284  284  284  284  375  236  173  173  173
+
+(22 passes at 12:47). The pass that rips up more (the 18th) put the route back by 91 markers this time, against 773 in the run before.
+
+The ECO stage with the corrected clock balance (``flow/eco.tcl`` and ``flow/clock_balance.tcl`` of c79b32d, ``runs/clock-balance-route.rst``; 4 threads, 1,103 s, on the same route ahead of the ECO as the eleventh run, which was 96c380d's ECO) put the same 24 balance buffers in the same places, now expecting 3.324 to 3.676 ns (0.352 ns) where the eleventh run expected 3.582 to 3.910 ns (0.328 ns), and took the balance 7.5 minutes. Reading the extraction again after the balance gave 156 ``STA-1651`` warnings, one for each pin of the 26 changed clock nets that the SPEF still lists on its old net, which the estimate over it then replaces. The rest of the ECO against the eleventh run:
+
+.. code-block:: text
+
+                                        eleventh run (96c380d)    c79b32d
+   hold endpoints found                 51                        45
+   hold buffers                         51                        46
+   setup endpoints found / resized      22 / 5                    22 / 5
+   antenna diodes                       1,375                     1,362
+   slew pins after the diodes           96                        96
+   cells added, resized or moved        2,110                     2,094
+   nets without wires                   1,965                     1,955
+
+Its kept-wire route (``ECO_ROUTE_KEEP_WIRES=1``, ``ROUTE_KEEP_EXTENSIONS=1``, 4 threads, from 12:37) is in the build cache with a database after each pass.
