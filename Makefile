@@ -224,16 +224,25 @@ cases:
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that the log shows every
-# miss, and the closing line counts them.
+# miss, and the closing line counts them. The hold proof of mutant 109 and of
+# the nu and w holds runs on one core beside the other steps, since it only
+# needs the RTL (three minutes), and its log follows theirs; it had once
+# stopped elaborating after RTL port changes that nothing else noticed.
 CI_STEPS := signoff-function ci-flow
+CI_SIDE_STEP := nu-hold-proof
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; mkdir -p build; \
+	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > build/ci_$(CI_SIDE_STEP).log 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
+	echo "== $(CI_SIDE_STEP) (run beside the steps above)"; \
+	if wait $$side; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "== $(CI_SIDE_STEP) failed"; fi; \
+	cat build/ci_$(CI_SIDE_STEP).log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -33,7 +33,7 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow (open; the ECO's balance expected 0.328 ns); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout 774d3c3 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout 774d3c3 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
 | Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
@@ -63,14 +63,14 @@ Open (the items with a key are listed in `signoff/pending`):
 
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in its 33rd pass, which the route stage's pin swap cleared. With the slew repair after the diodes the base overflows by 1,048 after the tree; that route had not finished when these figures were taken (`runs/grt-slew-repair.rst`).
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair. On the ECO layout of the slew-repaired route, with its ECO route at 435 markers, the keys `htd:slack`, `htd:electrical` and `htd:antenna` stand at -0.379 ns setup and -0.055 ns hold, 505 slew pins and 30 antenna nets.
-- core_clk's skew on the ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets, where the ECO's balance expected 0.328 ns (`runs/eco-stage.rst`); the route ahead of the ECO had 0.644 and 3.925 ns (`runs/clock-balance-route.rst`), and the tree stage, on placement estimates, 0.307 ns. Traced: the balance's buffers at the trunk's spokes lighten the port's trunk buffer, so the other sinks arrive about 0.1 ns earlier, and a delayed spoke also holds late sinks (bc_t[14] 3.643 to 4.021 ns behind one); its estimate left both out. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
+- core_clk's skew on the ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets, where the ECO's balance expected 0.328 ns (`runs/eco-stage.rst`); the route ahead of the ECO had 0.644 and 3.925 ns (`runs/clock-balance-route.rst`), and the tree stage, on placement estimates, 0.307 ns. The balance read its first arrival of each node with the net in front still extracted, since a bare estimate does not reach the timer's stored delays, and summed its shifts without the trunk's relief (its buffers at the spokes take every other sink about 0.1 to 0.2 ns earlier). Since c79b32d it times the whole tree on estimates with the extraction as per-sink offsets and measures every sink again after each pass: on the same route it puts the same 24 buffers and expects 0.352 ns. The layout differs from that by +0.056 to +0.389 ns per sink; the two latest spokes sit behind balance buffers that the legalizer moved up to 54 um from the crowded spoke column, whose routed output nets carry 0.145 and 0.060 pF on a route that had not converged. Sizing the spokes in place was tried and not kept: the balance judges it on estimated loads, 0.37 to 1.44 ns short of the extraction. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
 - The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the two routes going on from it stood at 493 (stopped) and 769 markers, nearly all in the band's west end. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
 - The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes and was still routing when these figures were taken.
 - `flow/swap_pins.tcl` has cleared one short, on one route; its equivalence check has its own test in CI (`make swap-pins-test`, 25 cases, seven mutants killed by hand), but the swap and reroute step itself has run on that one marker and on the base route's three markers together with room for the cells at the other two (`SWAP_ROOM=1`), which left 32 markers where there had been 3, and the swap alone, which left 10 after six passes (`runs/eco-stage.rst`); so a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - No view set of the base's current design, and no full `make signoff` or release run of either revision, exists; the strip revision's views come from its route ahead of its ECO. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
 - `model/check_model.py` fails one of its 21 checks: after a brightness step of 15% in every band, Q can go indefinite without ``FAULT`` (`model_startup_gain`), because none of the vectors that ``FAULT`` tests follows the background's mean spectrum. The step of 3,000 counts passes, and the interface document states the remaining limit.
-- The hold of `w_held_x`, the register of mutant 109's sibling, is proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare. The proof also covers the mantissa registers `nu_held_m` and `w_held_m` now. It had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed, and it still runs outside CI. The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
+- The hold of `w_held_x`, the register of mutant 109's sibling, is proved (`make nu-hold-proof`, property `w_reload`, `runs/bench-mutants.rst`), but with no cycle to spare. The proof also covers the mantissa registers `nu_held_m` and `w_held_m` now. It had stopped elaborating after two RTL port changes, which nothing outside `make nu-hold-proof` noticed; since this commit's Makefile `make ci` runs it on one core beside its other steps (3 to 4 minutes, 223 s beside the pin swap's test). The four-state run passes because the w accumulator's clear is held out of ABC; the v accumulator has the same form and is not held.
 - The two SRAMs' GDS files share ten bit-cell and periphery cells of the same name, which KLayout merges into one cell with every shape twice. The copies have the same shape counts and extents in both files.
 - The model's own checks run outside CI (`make model`, about 4 minutes).
 
@@ -80,7 +80,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
 
 `make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
