@@ -260,3 +260,11 @@ It went on from the database of its 11th pass (2,332 markers) through the route 
    4,967  2,699  2,549  2,326  2,265  2,214  2,148  2,121  2,045  1,999  1,811  1,606  1,519  1,359  1,288  1,249
 
 (16 passes to 10:02; paused with SIGSTOP from 09:37 to 09:58 while a CI run took the threads). No stop on a pin came up, so the retry path was not taken. It was going on at the session's stop; where its markers lie was not read.
+
+It went on again from the database of its 16th pass (1,249 markers) through the route stage's resume with every wire kept (``flow/route.tcl`` of e1d1fe1, ``ROUTE_RESUME``, ``ROUTE_KEEP_EXTENSIONS=1``, 6 threads, from 10:50), beside the base's ECO route. No net lost its wire, and the first pass read the 1,249 markers again, so keeping the wires carries the progress over. Markers after each pass:
+
+.. code-block:: text
+
+   1,249  1,249  1,249  1,248  1,242  1,240  1,238  1,237  1,198  1,197  1,192  1,184  1,159  1,159  1,141
+
+(15 passes to 14:20, 10 to 20 minutes each). It comes down by about one percent a pass; where its markers lie was not read.
