@@ -404,8 +404,9 @@ The second route of the twelfth run above went on after its 19th pass to 686 mar
 .. code-block:: text
 
    364  364  361  361  361  361  361  361  360  340  335  335  335  284  284  284  284  375  236  173  173  173
+   145  145  145  145  145
 
-(22 passes at 12:47). The pass that rips up more (the 18th) put the route back by 91 markers this time, against 773 in the run before. A one-pass read-back of the database of its 23rd pass (``detailed_route -droute_end_iter 1``, 4 threads, a script outside the flow) listed the 145 markers: 143 of them in the band's west end (x 62 to 241 um, y 833 to 899 um), 114 in the 100 um tile at x 100, y 800; 79 met1 shorts, 36 met1 spacing, 25 met2 shorts and 5 met2 spacing; the most on one pair of nets, 12, between ``_010852_`` and ``_011735_``. The markers touch 55 cells, nearly all small ones (``inv_1``, ``nor2_1``, ``a21oi_1``, ``nand2_1``, ``o21ai_0``), not the complex cells whose pins the swap addresses, so they are wires that found no track rather than pins without room. So the route's tail stays where it was, at a third of its size.
+(27 passes at 14:48; the last five at 145, each of 10 to 40 minutes). The pass that rips up more (the 18th) put the route back by 91 markers this time, against 773 in the run before. A one-pass read-back of the database of its 23rd pass (``detailed_route -droute_end_iter 1``, 4 threads, a script outside the flow) listed the 145 markers: 143 of them in the band's west end (x 62 to 241 um, y 833 to 899 um), 114 in the 100 um tile at x 100, y 800; 79 met1 shorts, 36 met1 spacing, 25 met2 shorts and 5 met2 spacing; the most on one pair of nets, 12, between ``_010852_`` and ``_011735_``. The markers touch 55 cells, nearly all small ones (``inv_1``, ``nor2_1``, ``a21oi_1``, ``nand2_1``, ``o21ai_0``), not the complex cells whose pins the swap addresses, so they are wires that found no track rather than pins without room. So the route's tail stays where it was, at a third of its size.
 
 The ECO stage with the corrected clock balance (``flow/eco.tcl`` and ``flow/clock_balance.tcl`` of c79b32d, ``runs/clock-balance-route.rst``; 4 threads, 1,103 s, on the same route ahead of the ECO as the eleventh run, which was 96c380d's ECO) put the same 24 balance buffers in the same places, now expecting 3.324 to 3.676 ns (0.352 ns) where the eleventh run expected 3.582 to 3.910 ns (0.328 ns), and took the balance 7.5 minutes. Reading the extraction again after the balance gave 156 ``STA-1651`` warnings, one for each pin of the 26 changed clock nets that the SPEF still lists on its old net, which the estimate over it then replaces. The rest of the ECO against the eleventh run:
 
@@ -420,4 +421,10 @@ The ECO stage with the corrected clock balance (``flow/eco.tcl`` and ``flow/cloc
    cells added, resized or moved        2,110                     2,094
    nets without wires                   1,965                     1,955
 
-Its kept-wire route (``ECO_ROUTE_KEEP_WIRES=1``, ``ROUTE_KEEP_EXTENSIONS=1``, 4 threads, from 12:37) is in the build cache with a database after each pass.
+Its kept-wire route (``ECO_ROUTE_KEEP_WIRES=1``, ``ROUTE_KEEP_EXTENSIONS=1``, 4 threads, from 12:37) stopped twice in its first pass on pins without access (``DRT-1231``, two and then one, ``cfg_tgt_thr[92]``'s SCE and a RESET_B in detect's engine among them), and each time the stage mended the database and started the router again (exit 3, after 1,208 and 2,606 s). Its third start counted
+
+.. code-block:: text
+
+   20,441  7,170  6,166  3,384  2,756  2,457  2,317  2,279  1,963  1,802  1,165
+
+markers after its first 11 passes (at 14:48), against 22,223 ... 1,551 for the eleventh run's kept-wire route after as many; it goes on at the session's stop, which ends it, with a database after each pass in the build cache.

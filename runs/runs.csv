@@ -133,6 +133,6 @@ base: pin swap alone on the 3-marker route,pin swap after the ECO,774d3c3 with S
 base: ECO clock balance timed on estimates with the extraction as offsets,ECO clock balance (harness),c79b32d's balance in a harness on the slew-repaired route ahead of the ECO (NUM_THREADS=2),not read,not read,not read,1048,"24 buffers, the same as before; expected skew 0.352 ns where the sum of shifts said 0.328; the ECO layout of the old balance read 0.582",892410,clock-balance-route.rst
 base: ECO clock balance sizing the spokes in place,ECO clock balance (harness),c79b32d with in-place sizing (not committed; NUM_THREADS=4),not read,not read,not read,1048,"buf_1 chosen for 7 spokes on estimated loads; stopped in its first pass and not kept",892410,clock-balance-route.rst
 base: ECO stage with the corrected clock balance,ECO repairs,c79b32d (NUM_THREADS=4),not read,not read,not read,1048,"24 balance buffers, 45 hold endpoints, 1,362 diodes; 2,094 cells and 1,955 nets to route",892410,eco-stage.rst
-base: kept-wire ECO route going on from its best pass with every wire kept,ECO detailed route,e1d1fe1 with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"361 markers at the start; 145 after 23 passes, 143 in the band's west end; running at the stop",892410,eco-stage.rst
-base: kept-wire route of the ECO with the corrected clock balance,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=4),not read,not read,not read,1048,"two starts of the router stopped on pins without access (DRT-1231) and mended by the retry; running at the stop",892410,eco-stage.rst
-strip revision: route going on from its 16th resumed pass with every wire kept,detailed route,e1d1fe1 route.tcl with ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=6),not read,not read,not read,649,"1,249 markers at the start; 1,141 after 15 passes; running at the stop",892410,place-strip-chains.rst
+base: kept-wire ECO route going on from its best pass with every wire kept,ECO detailed route,e1d1fe1 with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"361 markers at the start; 145 after 23 passes and still after 27, 143 in the band's west end; running at the stop",892410,eco-stage.rst
+base: kept-wire route of the ECO with the corrected clock balance,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=4),not read,not read,not read,1048,"two starts of the router stopped on pins without access (DRT-1231) and mended by the retry; the third at 1,165 markers after 11 passes; running at the stop",892410,eco-stage.rst
+strip revision: route going on from its 16th resumed pass with every wire kept,detailed route,e1d1fe1 route.tcl with ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=6),not read,not read,not read,649,"1,249 markers at the start; 1,141 after 15 passes, 905 of them around the strip's fullest density tile; 2,161 after 18; running at the stop",892410,place-strip-chains.rst

@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had 509 markers after 18 passes (260 after 15); going on from that database through the ECO route stage's resume it came to 3 markers after 36 more passes, which the next seven did not clear, and was stopped by hand (`runs/eco-stage.rst`). An ECO on that database then measured the ECO's size after the slew repair: extracted setup -0.197 ns and 448 slew misses in place of -1.223 ns and 12,466, and 2,110 cells added, resized or moved (24 clock buffers, 71 resized, 6 buffers, 51 hold buffers, 5 resized for setup, 1,375 diodes) in place of 7,654. Its route keeping the other nets' wires still counted 1,200,929 markers after one pass: the extraction and the antenna repair rewrite every wire they read, as ordered trees without the router's patches. Since fdfd3a3 and 96c380d the ECO stage copies each net's wire ahead of the extraction and gives the copies back to the nets that it leaves alone, and takes the wire of a net whose pins the setup repair swapped. The kept-wire route of that ECO then counted 22,223, 7,595, 6,451, 4,060, 3,330, 2,953, 2,571, 2,327, 1,982, 1,716, 1,551 markers after its 11 passes, and was going on when this stop was taken, with a database after each pass in the build cache; its first passes are far below a full route's (89,858 for the eighth run's route from the guides), but from its sixth pass on it comes down more slowly than the base's full route did (1,551 after 11 passes, against 583), so keeping the wires has not yet been shown to shorten the ECO. Going on from its 13th pass with the extension-point nets unwired (1,338 nets) put it back to 4,124 markers; it came to 483 after 17 passes and was at 493 after 23, when it was stopped (3fcf239, 7 threads). A router pass on that database that kept every wire read 486 markers and no wire as diagonal, so `ROUTE_KEEP_EXTENSIONS=1` (774d3c3) keeps those wires on a resume: from there it came to 361 after 17 passes and 686 after 20, after a pass that rips up more, and going on from its 17th pass's database it came to 145 after 23 more passes, 143 of them in the band's west end, on wires that found no track among small cells. 469 of its 486 markers lie in the band's west end (x 62 to 241 um, y 833 to 899 um), pass control's reduction over the sample array, where every route of this design spends its tail. The final stage and sign-off in parts on its 12th pass (435 router markers, so no routing or DRC check; rows marked "ECO layout") read setup -0.379 ns at 8 endpoints, hold -0.055 ns at fast on scan data inputs, 505 pins over the slew limit at the slow corner and 30 antenna nets; clocks, placement, power and IR pass, and the project's clock check reads 0.582 ns of skew and 4.021 ns of insertion at the slow corner. The ECO's slew repair ran ahead of its antenna diodes; `flow/eco.tcl` now repairs slews again after them, which on the same route changed no cell at its default of no margin (the flow counts 96 pins over slew after the diodes on its estimates; of sign-off's 505 on the layout, most came with the ECO's unconverged route: of the 448 pins over slew ahead of the ECO, 392 are gone and 547 pins are new) and resized 1,356 cells at a margin of 20%. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set of the base's current design and no full sign-off run of either revision exist. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the route stage's resume and retry, the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected on the old route; since c79b32d on one consistent estimate, 24 buffers and 0.352 ns expected on the slew-repaired route), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had 509 markers after 18 passes (260 after 15); going on from that database through the ECO route stage's resume it came to 3 markers after 36 more passes, which the next seven did not clear, and was stopped by hand (`runs/eco-stage.rst`). An ECO on that database then measured the ECO's size after the slew repair: extracted setup -0.197 ns and 448 slew misses in place of -1.223 ns and 12,466, and 2,110 cells added, resized or moved (24 clock buffers, 71 resized, 6 buffers, 51 hold buffers, 5 resized for setup, 1,375 diodes) in place of 7,654. Its route keeping the other nets' wires still counted 1,200,929 markers after one pass: the extraction and the antenna repair rewrite every wire they read, as ordered trees without the router's patches. Since fdfd3a3 and 96c380d the ECO stage copies each net's wire ahead of the extraction and gives the copies back to the nets that it leaves alone, and takes the wire of a net whose pins the setup repair swapped. The kept-wire route of that ECO then counted 22,223, 7,595, 6,451, 4,060, 3,330, 2,953, 2,571, 2,327, 1,982, 1,716, 1,551 markers after its 11 passes, and was going on when this stop was taken, with a database after each pass in the build cache; its first passes are far below a full route's (89,858 for the eighth run's route from the guides), but from its sixth pass on it comes down more slowly than the base's full route did (1,551 after 11 passes, against 583), so keeping the wires has not yet been shown to shorten the ECO. Going on from its 13th pass with the extension-point nets unwired (1,338 nets) put it back to 4,124 markers; it came to 483 after 17 passes and was at 493 after 23, when it was stopped (3fcf239, 7 threads). A router pass on that database that kept every wire read 486 markers and no wire as diagonal, so `ROUTE_KEEP_EXTENSIONS=1` (774d3c3) keeps those wires on a resume: from there it came to 361 after 17 passes and 686 after 20, after a pass that rips up more, and going on from its 17th pass's database it came to 145 after 23 more passes, 143 of them in the band's west end, on wires that found no track among small cells. 469 of its 486 markers lie in the band's west end (x 62 to 241 um, y 833 to 899 um), pass control's reduction over the sample array, where every route of this design spends its tail. The final stage and sign-off in parts on its 12th pass (435 router markers, so no routing or DRC check; rows marked "ECO layout") read setup -0.379 ns at 8 endpoints, hold -0.055 ns at fast on scan data inputs, 505 pins over the slew limit at the slow corner and 30 antenna nets; clocks, placement, power and IR pass, and the project's clock check reads 0.582 ns of skew and 4.021 ns of insertion at the slow corner. The ECO's slew repair ran ahead of its antenna diodes; `flow/eco.tcl` now repairs slews again after them, which on the same route changed no cell at its default of no margin (the flow counts 96 pins over slew after the diodes on its estimates; of sign-off's 505 on the layout, most came with the ECO's unconverged route: of the 448 pins over slew ahead of the ECO, 392 are gone and 547 pins are new) and resized 1,356 cells at a margin of 20%. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set of the base's current design and no full sign-off run of either revision exist. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the route stage's resume and retry, the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,8 +64,8 @@ Open (the items with a key are listed in `signoff/pending`):
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in its 33rd pass, which the route stage's pin swap cleared. With the slew repair after the diodes the base overflows by 1,048 after the tree; that route had not finished when these figures were taken (`runs/grt-slew-repair.rst`).
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair. On the ECO layout of the slew-repaired route, with its ECO route at 435 markers, the keys `htd:slack`, `htd:electrical` and `htd:antenna` stand at -0.379 ns setup and -0.055 ns hold, 505 slew pins and 30 antenna nets.
 - core_clk's skew on the ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets, where the ECO's balance expected 0.328 ns (`runs/eco-stage.rst`); the route ahead of the ECO had 0.644 and 3.925 ns (`runs/clock-balance-route.rst`), and the tree stage, on placement estimates, 0.307 ns. The balance read its first arrival of each node with the net in front still extracted, since a bare estimate does not reach the timer's stored delays, and summed its shifts without the trunk's relief (its buffers at the spokes take every other sink about 0.1 to 0.2 ns earlier). Since c79b32d it times the whole tree on estimates with the extraction as per-sink offsets and measures every sink again after each pass: on the same route it puts the same 24 buffers and expects 0.352 ns. The layout differs from that by +0.056 to +0.389 ns per sink; the two latest spokes sit behind balance buffers that the legalizer moved up to 54 um from the crowded spoke column, whose routed output nets carry 0.145 and 0.060 pF on a route that had not converged. Sizing the spokes in place was tried and not kept: the balance judges it on estimated loads, 0.37 to 1.44 ns short of the extraction. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), at 145 after 23 passes, nearly all in the band's west end. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
-- The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes, and going on again from there with every wire kept (`ROUTE_KEEP_EXTENSIONS=1`, 6 threads) to 1,141 after 15 more, still routing when these figures were taken.
+- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), at 145 after 23 passes and still after 27, nearly all in the band's west end. The kept-wire route of the ECO with the corrected clock balance (c79b32d) came to 1,165 markers after 11 passes, against 1,551 for the eleventh run's, after two starts stopped on pins without access that the retry mended. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
+- The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes, and going on again from there with every wire kept (`ROUTE_KEEP_EXTENSIONS=1`, 6 threads) to 1,141 after 15 more, still routing when these figures were taken; 905 of those markers lie around the strip's fullest density tile (x 800 to 1,000 um, y 1,000 to 1,200 um), where cells fill 73% of the area on the route's database.
 - `flow/swap_pins.tcl` has cleared one short, on one route; its equivalence check has its own test in CI (`make swap-pins-test`, 25 cases, seven mutants killed by hand), but the swap and reroute step itself has run on that one marker and on the base route's three markers together with room for the cells at the other two (`SWAP_ROOM=1`), which left 32 markers where there had been 3, and the swap alone, which left 10 after six passes (`runs/eco-stage.rst`); so a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - No view set of the base's current design, and no full `make signoff` or release run of either revision, exists; the strip revision's views come from its route ahead of its ECO. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
