@@ -3,7 +3,17 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan added cases 14 to 19. The plan was then revised (forgetting kept in scalars, per-element exponents, the extreme-pixel cap, dither, exact reseed, new framing and pass rules), and the revised plan got the same review, which added cases 20 to 29. The table keeps each failing case, its severity, the fix that is now in the specification, and the run that covers it. Bench runs are named as in ``design.json``, and model checks as in ``model/check_model.py``.
 
-The change that turns the sample, product and target arrays by one column per entry, in place of their 32-way column selects, was reviewed against the specification by a reviewer who had no part in it. The cases worked through it were a launch at the minimum spacing of 270 cycles (the host and the FIFO cannot launch sooner, and a core reset returns the count and entry to 255), a pass that takes no pixel, both sample arrays ready, a fill of one sample array while the other turns, a target written during a pass, a core reset in the middle of a pass, the clock gate's window against the 256 turns of a pass, the row scalar operand at the launch and at counts 0, 31, 32 and 255, each lane's own row at every group boundary, detect's read of u three cycles behind the entry, scan enable on the arrays' clock gate, and the flop and area figures. The indexed arrays of the parent commit were run beside the rotating ones in all twelve bench runs at commit 815925c, and every output matched in every cycle from the first launch after each reset, over 1,525,135 cycles, except in case 30. The change adds 133 flops (132 ``dfxtp_1`` and one ``dfrtp_1``), and its scan-inserted netlist is 1.685% below the area at which the outline was frozen, which ``make utilization`` accepts. The turns raise the toggles of the arrays' flops in bench run ``workload`` from 2.6 to 560 a cycle, and no power run has been made on the new netlist. Only cases 30 and 31 failed, both in the text of the specification, and their fixes are not yet made.
+The change that turns the sample, product and target arrays by one column per entry, in place of their 32-way column selects, was reviewed against the specification by a reviewer who had no part in it. The cases worked through it were a launch at the minimum spacing of 270 cycles (the host and the FIFO cannot launch sooner, and a core reset returns the count and entry to 255), a pass that takes no pixel, both sample arrays ready, a fill of one sample array while the other turns, a target written during a pass, a core reset in the middle of a pass, the clock gate's window against the 256 turns of a pass, the row scalar operand at the launch and at counts 0, 31, 32 and 255, each lane's own row at every group boundary, detect's read of u three cycles behind the entry, scan enable on the arrays' clock gate, and the flop and area figures. The indexed arrays of the parent commit were run beside the rotating ones in all twelve bench runs at commit 815925c, and every output matched in every cycle from the first launch after each reset, over 1,525,135 cycles, except in case 30. The change adds 133 flops (132 ``dfxtp_1`` and one ``dfrtp_1``), and its scan-inserted netlist is 1.685% below the area at which the outline was frozen, which ``make utilization`` accepts. The turns raise the toggles of the arrays' flops in bench run ``workload`` from 2.6 to 560 a cycle, and no power run has been made on the new netlist. Only cases 30 and 31 failed, both in the text of the specification, which has since been corrected.
+
+The change that also sets ``FAULT`` on a sum of the written entries of zero or less and on a negative e sum (22ccdee, reworked for area in de235ba and merged by cc4b374) was reviewed against the specification and the interface document at commit a7b86a1, independently of its writing. The cases worked through it were a pass that writes every entry against one that writes none, the cycle at which the sum is complete against its test at pos 263 and the e sum's test at pos 267, the sign and width of the 42-bit sum at the largest and smallest entries of the format and at an exact zero, the e sum's test in prime, update and drain passes, a core reset in the middle of a pass, the flag's stickiness and its clearing by a start and by a core reset, scan enable on the lanes' clock gates, the interplay with the diagonal flags, and the texts of the specification, the interface document, the integration notes and the run record against the RTL. Every pass writes all 256 entries of each lane, the initialization, prime and drain passes included, so no pass writes none. The bench was run with ``taskset -c 0,1 signoff run signoff/htd.toml --only bench --out /tmp/rf-so-bench`` (16 of 16 items, 12 of 12 runs, 30 s). The Verilator and make commands of that folder's ``bench/build.log.cmd`` and ``bench/compile.log.cmd`` then built the same bench with a scratch monitor bound into ``htd_tb`` (``--Mdir /tmp/rf-probe/obj``, not in the project), and each of the twelve runs was started as ``/tmp/rf-probe/obj/bench +verilator+seed+1 +run=NAME +period_ns=13.333``. At pos 263 of every pass but the initialization pass the monitor compared the 42-bit sum with the sum of the four banks' words in the SRAM models. It also counted the write cycles and their positions, compared the four lanes' write enables in every cycle, and logged each change of ``st_fault`` and each result beat taken. Over 5,086 passes the register equalled the banks' sum in every pass, each pass wrote in 256 cycles between pos 6 and pos 261, and the lanes' enables never differed, so the sum is complete from pos 262, one cycle before its test. The sums lay between -28,104 (``limits``) and 37,852,305,564 (``clipped_texture``). The two core resets of ``resets`` that land in a pass came at pos 28 of an update pass after 22 writes and left 5,622,994,921 and 4,912,751,001 in the register. The first write of the next initialization pass cleared it, that pass is not tested, and every later pass matched. In ``limits`` ``FAULT`` rose at pos 267 by the e sum (at result 37 of the two-component scene, both times) and at pos 263 by an entry sum of -2,000 with no diagonal flag, and it fell at both starts and at the core reset. The width was checked on ``htd_pass`` alone by a scratch bench that drives its write ports for twelve passes, built with ``verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb --Mdir /tmp/rf-width/obj rtl/htd_booth.sv rtl/htd_csa_tree.sv rtl/htd_bitlen.sv rtl/htd_pass.sv /tmp/rf-width/tb.sv -j 2 --build-jobs 2`` and run as ``/tmp/rf-width/obj/Vtb``. Passes of 1,024 entries of 0x7FFFFFFF and of 0x80000000 gave 2^41 - 1,024 and -2^41 exactly, the second with bit 41 set, and an exact zero, a sum of -512 and eight random passes were summed and flagged as the rule asks. Two scratch copies of ``rtl/``, each with one edit to ``htd_pass.sv``, were built with the same commands and run. With the diagonal flags left out of the test at pos 263, all twelve runs pass. With the e sum's test left out, ``limits`` fails at result 221 (result 37 of the scene) with 10 errors. The prime pass (g = 0, so Q is only scaled), the drain pass (``take`` low and r' = 0), scan enable (the lanes' gates open under ``scan_en``, and the sum register has no reset and is read only after a first write has cleared it), the model and the documents were read. Cases 32 to 35 failed. Case 32 is a gap in the bench that the change opened, and the other three are in the text of the interface document, the integration notes and the run record. The texts of cases 33 to 35 have since been corrected, and the scene of case 32 has not yet been added.
+
+That review did not check the following.
+
+- The timing of the new path, from the lanes' write data registers on their gated clocks through the five-row tree into the sum register on ``clk``, after the clock tree and routing. The synthesis, scan, four-state, area and placement figures of the run record were read and not repeated.
+- ``make model`` was not run, so the pass of ``startup_step`` and the failure of ``startup_gain`` were read only. Gate-level runs, coverage and mutants were not run.
+- No run sets ``FAULT`` first by the entry sum in a prime or a drain pass or by a negative e sum in a prime pass, and no core reset comes in the middle of a pass while ``FAULT`` is set. These paths were read only, the asynchronous clear of ``st_fault`` included.
+- Scan shift with ``scan_en`` high was not simulated.
+- Whether a scene with a diagonal entry as the first cause exists under the formats was not searched for in the model.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +179,23 @@ The change that turns the sample, product and target arrays by one column per en
      - low
      - State that the read of band j is enabled in cycle j + 4, and that detect registers u(j) in cycle j + 5 beside the word that arrives in cycle j + 6.
      - bench run ``workload``, which fails with u(j) one cycle early. The specification's text is corrected.
+   * - 32
+     - Since the change, no bench run sets ``FAULT`` first by a diagonal entry. The two-component scene of ``limits`` now sets it at result 37 by the e sum, ten results before its diagonal, and the diagonal flags of that run rise in 10 passes, all after ``FAULT`` is set. With the diagonal flags left out of the test at pos 263 (a scratch copy of ``htd_pass.sv``), all twelve runs pass, so the bench no longer sees the rule of case 20 that a diagonal entry written as zero or less sets ``FAULT``.
+     - medium
+     - Add a scene to ``limits`` in ``model/cases.py`` whose first cause is a diagonal entry written as zero or less, with a positive entry sum and no negative e sum up to that pass, found with the causes that ``FaultWatch`` names. The generator should stop with an error unless the diagonal is that first cause, as it already does for the two other causes.
+     - Nothing at present. Bench run ``limits`` would cover it with the new scene, which should be seen to fail on the scratch RTL without the diagonal flags.
+   * - 33
+     - The interface document gives the result's bit 29 as set when the estimate fault flag "has been set since the start", and ``STATUS`` bit 2 as ``FAULT`` "as in the result beat". ``st_fault`` rises at pos 263 or 267 of the pass that finds the cause, but the beat of the pixel that this pass updates carries the flag as it stood at the pass's start and leaves after the rise. In bench run ``limits`` beats 36 (both times) and 342 of a start were taken 28 to 32 cycles after ``st_fault`` rose, with ``fault`` 0. The section "Estimate fault" states the rule exactly, and the diagonal flag behaved in the same way before the change.
+     - low
+     - Give bit 29 as set when ``FAULT`` was set by the pass that took this pixel or by an earlier pass since the start. Say for ``STATUS`` that bit 2 rises at the end of the pass that sets ``FAULT``, one beat ahead of the first beat with the ``fault`` bit.
+     - Bench run ``limits`` compares the ``fault`` bit of every beat and reads ``STATUS`` only at quiet points, so the lag is not checked. The text is corrected.
+   * - 34
+     - The integration notes (``doc/integration.rst``, row "start-up after a large step") still say that after a 3,000-count step in every band Q can go indefinite without ``FAULT``. With the change the entry sum flags that step, and the open limit is the gain step of 15% (``model_startup_gain`` in ``signoff/pending`` and "Limits of the formats" in the interface document).
+     - low
+     - State the gain step in that row and name ``model_startup_gain``.
+     - Model checks ``startup_step`` and ``startup_gain`` (``make model``). The text is corrected.
+   * - 35
+     - The run record ``runs/model-startup-step.rst`` says that the entry sum falls to zero or less 0 to 21 passes after Q goes indefinite. Its own table gives 23 passes for seed 84 at a = 1 (indefinite at pass 320, entry sum at pass 343), as does its section on the bench run. The interface document's "within about 20 passes of the loss" rests on that range.
+     - low
+     - Give 0 to 23 passes in the record, and the same bound in the interface document.
+     - Model check ``startup_step``, and the generator of bench run ``limits``, which requires the first fault at result 343 of the start. The text is corrected.

@@ -268,12 +268,8 @@ Neither revision is signed off. The last full ``make signoff`` run is the base's
      - clean run at 1dc272b
    * - start-up after a large step
      - both
-     - after a 3,000-count step in every band, Q can go indefinite without ``FAULT``, a limit of the 16-bit rounding stated in ``doc/interface.rst``
+     - after a brightness step of 15% in every band (a change of illumination), Q can go indefinite without ``FAULT``, since none of the vectors that the flag tests follows the background's mean spectrum; a step of 3,000 counts is flagged by the entry sum. The limit is stated in ``doc/interface.rst`` (``model_startup_gain`` in ``signoff/pending``)
      - ``model/check_model.py`` (``make model``)
-   * - one mutant not shown equivalent
-     - both
-     - the mutant in detect's nu exponent hold survived the bench at an earlier RTL and is not proven equivalent
-     - bench mutants at an earlier RTL
    * - supply straps short of the die edge
      - both
      - the met5 straps end 10.12 um inside the die edge, under the abstract's met5 obstruction

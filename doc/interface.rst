@@ -199,7 +199,7 @@ Each pixel that is released by the FIFO while the detector runs produces exactly
      - the weight W of the estimate has reached 2^(k-1), see Scores; while it is 0 every hit bit is 0
    * - 29
      - ``fault``
-     - the estimate fault flag has been set since the start (see Estimate fault), so the estimate must be restarted
+     - the estimate fault flag was set by the pass that took this pixel or by an earlier pass since the start (see Estimate fault), so the estimate must be restarted
    * - 31:30
      -
      - zero
@@ -246,7 +246,7 @@ Addresses are 32-bit word addresses.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 ``BUSY`` (a pass is in progress or a pixel is held), bit 2 ``FAULT`` as in the result beat, bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
+     - bit 0 running, bit 1 ``BUSY`` (a pass is in progress or a pixel is held), bit 2 ``FAULT`` (it rises at the end of the pass that sets it, one beat ahead of the first result beat with the ``fault`` bit), bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
    * - 0x004
      - ``DROPS``
      - RO
@@ -565,7 +565,7 @@ Limits of the formats
 
 The row scalar and the product are rounded to 16 bits, as the requirements ask, so an update resolves the matrix to about 2^-15 of its largest eigenvalue. A background whose band covariance has eigenvalues spread by more than about 2^13, or a sudden change of the whole scene, can push the smallest directions below that resolution, and Q can then become indefinite. The scores and scalar exponents after a fault have no meaning until the next start.
 
-``FAULT`` sees an indefinite Q only along the vectors that it tests, which are the unit vectors, the all-ones vector and each pixel's r'. A brightness step by the same count in every band (a change of offset) leaves Q indefinite along the all-ones vector, and the entry sum sets ``FAULT`` within about 20 passes of the loss and at least 20 passes before an RX score is off by half. A brightness step by the same factor in every band (a change of illumination) leaves Q indefinite along the background's mean spectrum, which none of the tests follows. After such a step, ``FAULT`` can come more than 100 passes after the loss or not at all, and the RX scores of a run that never sets it can be off by up to about 20%.
+``FAULT`` sees an indefinite Q only along the vectors that it tests, which are the unit vectors, the all-ones vector and each pixel's r'. A brightness step by the same count in every band (a change of offset) leaves Q indefinite along the all-ones vector, and the entry sum sets ``FAULT`` at most 23 passes after the loss in the model's runs and at least 20 passes before an RX score is off by half. A brightness step by the same factor in every band (a change of illumination) leaves Q indefinite along the background's mean spectrum, which none of the tests follows. After such a step, ``FAULT`` can come more than 100 passes after the loss or not at all, and the RX scores of a run that never sets it can be off by up to about 20%.
 
 The dither adds 2^2a to every eigenvalue, so a dither amplitude near the sensor's noise level keeps the spread within the limit at a small cost in sensitivity. With 4 counts of noise, an amplitude of 4 keeps Q positive definite through either kind of step of 15% or 3,000 counts. The prior of 2^-16 I protects the first passes after a start in the same way.
 

@@ -101,7 +101,7 @@ The candidate signs were followed pass by pass in the model (a scratch script ov
      - 422
      - 420
 
-The sum of all entries, which is the quadratic form 1^T Q 1, is the first sign in every run. It comes 0 to 21 passes after Q goes indefinite, and 23 to 72 passes before an RX score is off by half where that happens. In the six runs at amplitudes 1 and 2 that never set ``FAULT`` before, the RX scores after the step were off by up to 8 to 15% (median 0.5 to 1.4%), against at most 2% at amplitude 4, where Q stays positive definite. In the bench's two-component fault scene (``model/cases.py``, ``fault_scene``) the e sum is the first sign instead, ten pixels ahead of the diagonal.
+The sum of all entries, which is the quadratic form 1^T Q 1, is the first sign in every run. It comes 0 to 23 passes after Q goes indefinite, and 23 to 72 passes before an RX score is off by half where that happens. In the six runs at amplitudes 1 and 2 that never set ``FAULT`` before, the RX scores after the step were off by up to 8 to 15% (median 0.5 to 1.4%), against at most 2% at amplitude 4, where Q stays positive definite. In the bench's two-component fault scene (``model/cases.py``, ``fault_scene``) the e sum is the first sign instead, ten pixels ahead of the diagonal.
 
 Fix
 ---
