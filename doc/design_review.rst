@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by reviewers 
 
 The change that turns the sample, product and target arrays by one column per entry, in place of their 32-way column selects, was reviewed against the specification by a reviewer who had no part in it. The cases worked through it were a launch at the minimum spacing of 270 cycles (the host and the FIFO cannot launch sooner, and a core reset returns the count and entry to 255), a pass that takes no pixel, both sample arrays ready, a fill of one sample array while the other turns, a target written during a pass, a core reset in the middle of a pass, the clock gate's window against the 256 turns of a pass, the row scalar operand at the launch and at counts 0, 31, 32 and 255, each lane's own row at every group boundary, detect's read of u three cycles behind the entry, scan enable on the arrays' clock gate, and the flop and area figures. The indexed arrays of the parent commit were run beside the rotating ones in all twelve bench runs at commit 815925c, and every output matched in every cycle from the first launch after each reset, over 1,525,135 cycles, except in case 30. The change adds 133 flops (132 ``dfxtp_1`` and one ``dfrtp_1``), and its scan-inserted netlist is 1.685% below the area at which the outline was frozen, which ``make utilization`` accepts. The turns raise the toggles of the arrays' flops in bench run ``workload`` from 2.6 to 560 a cycle, and no power run has been made on the new netlist. Only cases 30 and 31 failed, both in the text of the specification, which has since been corrected.
 
-The change that also sets ``FAULT`` on a sum of the written entries of zero or less and on a negative e sum (22ccdee, reworked for area in de235ba and merged by cc4b374) was reviewed against the specification and the interface document at commit a7b86a1, independently of its writing. The cases worked through it were a pass that writes every entry against one that writes none, the cycle at which the sum is complete against its test at pos 263 and the e sum's test at pos 267, the sign and width of the 42-bit sum at the largest and smallest entries of the format and at an exact zero, the e sum's test in prime, update and drain passes, a core reset in the middle of a pass, the flag's stickiness and its clearing by a start and by a core reset, scan enable on the lanes' clock gates, the interplay with the diagonal flags, and the texts of the specification, the interface document, the integration notes and the run record against the RTL. Every pass writes all 256 entries of each lane, the initialization, prime and drain passes included, so no pass writes none. The bench was run with ``taskset -c 0,1 signoff run signoff/htd.toml --only bench --out /tmp/rf-so-bench`` (16 of 16 items, 12 of 12 runs, 30 s). The Verilator and make commands of that folder's ``bench/build.log.cmd`` and ``bench/compile.log.cmd`` then built the same bench with a scratch monitor bound into ``htd_tb`` (``--Mdir /tmp/rf-probe/obj``, not in the project), and each of the twelve runs was started as ``/tmp/rf-probe/obj/bench +verilator+seed+1 +run=NAME +period_ns=13.333``. At pos 263 of every pass but the initialization pass the monitor compared the 42-bit sum with the sum of the four banks' words in the SRAM models. It also counted the write cycles and their positions, compared the four lanes' write enables in every cycle, and logged each change of ``st_fault`` and each result beat taken. Over 5,086 passes the register equalled the banks' sum in every pass, each pass wrote in 256 cycles between pos 6 and pos 261, and the lanes' enables never differed, so the sum is complete from pos 262, one cycle before its test. The sums lay between -28,104 (``limits``) and 37,852,305,564 (``clipped_texture``). The two core resets of ``resets`` that land in a pass came at pos 28 of an update pass after 22 writes and left 5,622,994,921 and 4,912,751,001 in the register. The first write of the next initialization pass cleared it, that pass is not tested, and every later pass matched. In ``limits`` ``FAULT`` rose at pos 267 by the e sum (at result 37 of the two-component scene, both times) and at pos 263 by an entry sum of -2,000 with no diagonal flag, and it fell at both starts and at the core reset. The width was checked on ``htd_pass`` alone by a scratch bench that drives its write ports for twelve passes, built with ``verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb --Mdir /tmp/rf-width/obj rtl/htd_booth.sv rtl/htd_csa_tree.sv rtl/htd_bitlen.sv rtl/htd_pass.sv /tmp/rf-width/tb.sv -j 2 --build-jobs 2`` and run as ``/tmp/rf-width/obj/Vtb``. Passes of 1,024 entries of 0x7FFFFFFF and of 0x80000000 gave 2^41 - 1,024 and -2^41 exactly, the second with bit 41 set, and an exact zero, a sum of -512 and eight random passes were summed and flagged as the rule asks. Two scratch copies of ``rtl/``, each with one edit to ``htd_pass.sv``, were built with the same commands and run. With the diagonal flags left out of the test at pos 263, all twelve runs pass. With the e sum's test left out, ``limits`` fails at result 221 (result 37 of the scene) with 10 errors. The prime pass (g = 0, so Q is only scaled), the drain pass (``take`` low and r' = 0), scan enable (the lanes' gates open under ``scan_en``, and the sum register has no reset and is read only after a first write has cleared it), the model and the documents were read. Cases 32 to 35 failed. Case 32 is a gap in the bench that the change opened, and the other three are in the text of the interface document, the integration notes and the run record. The texts of cases 33 to 35 have since been corrected, and the scene of case 32 has not yet been added.
+The change that also sets ``FAULT`` on a sum of the written entries of zero or less and on a negative e sum (22ccdee, reworked for area in de235ba and merged by cc4b374) was reviewed against the specification and the interface document at commit a7b86a1, independently of its writing. The cases worked through it were a pass that writes every entry against one that writes none, the cycle at which the sum is complete against its test at pos 263 and the e sum's test at pos 267, the sign and width of the 42-bit sum at the largest and smallest entries of the format and at an exact zero, the e sum's test in prime, update and drain passes, a core reset in the middle of a pass, the flag's stickiness and its clearing by a start and by a core reset, scan enable on the lanes' clock gates, the interplay with the diagonal flags, and the texts of the specification, the interface document, the integration notes and the run record against the RTL. Every pass writes all 256 entries of each lane, the initialization, prime and drain passes included, so no pass writes none. The bench was run with ``taskset -c 0,1 signoff run signoff/htd.toml --only bench --out /tmp/rf-so-bench`` (16 of 16 items, 12 of 12 runs, 30 s). The Verilator and make commands of that folder's ``bench/build.log.cmd`` and ``bench/compile.log.cmd`` then built the same bench with a scratch monitor bound into ``htd_tb`` (``--Mdir /tmp/rf-probe/obj``, not in the project), and each of the twelve runs was started as ``/tmp/rf-probe/obj/bench +verilator+seed+1 +run=NAME +period_ns=13.333``. At pos 263 of every pass but the initialization pass the monitor compared the 42-bit sum with the sum of the four banks' words in the SRAM models. It also counted the write cycles and their positions, compared the four lanes' write enables in every cycle, and logged each change of ``st_fault`` and each result beat taken. Over 5,086 passes the register equalled the banks' sum in every pass, each pass wrote in 256 cycles between pos 6 and pos 261, and the lanes' enables never differed, so the sum is complete from pos 262, one cycle before its test. The sums lay between -28,104 (``limits``) and 37,852,305,564 (``clipped_texture``). The two core resets of ``resets`` that land in a pass came at pos 28 of an update pass after 22 writes and left 5,622,994,921 and 4,912,751,001 in the register. The first write of the next initialization pass cleared it, that pass is not tested, and every later pass matched. In ``limits`` ``FAULT`` rose at pos 267 by the e sum (at result 37 of the two-component scene, both times) and at pos 263 by an entry sum of -2,000 with no diagonal flag, and it fell at both starts and at the core reset. The width was checked on ``htd_pass`` alone by a scratch bench that drives its write ports for twelve passes, built with ``verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb --Mdir /tmp/rf-width/obj rtl/htd_booth.sv rtl/htd_csa_tree.sv rtl/htd_bitlen.sv rtl/htd_pass.sv /tmp/rf-width/tb.sv -j 2 --build-jobs 2`` and run as ``/tmp/rf-width/obj/Vtb``. Passes of 1,024 entries of 0x7FFFFFFF and of 0x80000000 gave 2^41 - 1,024 and -2^41 exactly, the second with bit 41 set, and an exact zero, a sum of -512 and eight random passes were summed and flagged as the rule asks. Two scratch copies of ``rtl/``, each with one edit to ``htd_pass.sv``, were built with the same commands and run. With the diagonal flags left out of the test at pos 263, all twelve runs pass. With the e sum's test left out, ``limits`` fails at result 221 (result 37 of the scene) with 10 errors. The prime pass (g = 0, so Q is only scaled), the drain pass (``take`` low and r' = 0), scan enable (the lanes' gates open under ``scan_en``, and the sum register has no reset and is read only after a first write has cleared it), the model and the documents were read. Cases 32 to 35 failed. Case 32 is a gap in the bench that the change opened, and the other three are in the text of the interface document, the integration notes and the run record. The texts of cases 33 to 35 have since been corrected, and the scene of case 32 has since been added to ``limits``.
 
 That review did not check the following.
 
@@ -182,8 +182,8 @@ That review did not check the following.
    * - 32
      - Since the change, no bench run sets ``FAULT`` first by a diagonal entry. The two-component scene of ``limits`` now sets it at result 37 by the e sum, ten results before its diagonal, and the diagonal flags of that run rise in 10 passes, all after ``FAULT`` is set. With the diagonal flags left out of the test at pos 263 (a scratch copy of ``htd_pass.sv``), all twelve runs pass, so the bench no longer sees the rule of case 20 that a diagonal entry written as zero or less sets ``FAULT``.
      - medium
-     - Add a scene to ``limits`` in ``model/cases.py`` whose first cause is a diagonal entry written as zero or less, with a positive entry sum and no negative e sum up to that pass, found with the causes that ``FaultWatch`` names. The generator should stop with an error unless the diagonal is that first cause, as it already does for the two other causes.
-     - Nothing at present. Bench run ``limits`` would cover it with the new scene, which should be seen to fail on the scratch RTL without the diagonal flags.
+     - A scene in ``limits`` (``dead_band_scene`` in ``model/cases.py``) whose first cause is a diagonal entry written as zero or less, with a positive entry sum and no negative e sum up to that pass. The generator finds the causes with ``FaultCauses``, which applies the three rules of ``FaultWatch``, and stops with an error unless the diagonal alone is the first cause, as it does for the two other causes.
+     - Bench run ``limits``. Its last start holds band 7 on its mean with the dither cancelled, so that the band's entry keeps the block scale near 2^30, while the other 31 bands swing 30,000 counts either side of 32,768. The other entries shrink by lambda a pass, and in the pass that takes pixel 350 of the start Q(25,25) is written as 0, with an entry sum of 1,073,390,106 and no negative e sum in that pass or before it, so ``FAULT`` is set from result 992 of the run (result 350 of the start). On a scratch copy of ``rtl/`` with the diagonal flags left out of the test at pos 263, built with the commands of the bench folder's ``build.log.cmd`` and ``compile.log.cmd``, ``limits`` fails with 10 errors. They are the ``fault`` bit read as 0 in results 992 to 1,001, and the bench stops there at its limit of ten errors. The other eleven runs pass on that copy.
    * - 33
      - The interface document gives the result's bit 29 as set when the estimate fault flag "has been set since the start", and ``STATUS`` bit 2 as ``FAULT`` "as in the result beat". ``st_fault`` rises at pos 263 or 267 of the pass that finds the cause, but the beat of the pixel that this pass updates carries the flag as it stood at the pass's start and leaves after the rise. In bench run ``limits`` beats 36 (both times) and 342 of a start were taken 28 to 32 cycles after ``st_fault`` rose, with ``fault`` 0. The section "Estimate fault" states the rule exactly, and the diagonal flag behaved in the same way before the change.
      - low

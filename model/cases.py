@@ -671,12 +671,30 @@ def fault_scene(count):
             for _ in range(count)]
 
 
+DEAD_BAND = 7
+DEAD_PIXELS = 360
+
+
+def dead_band_scene(count):
+    """Band 7 held on its mean with the dither cancelled, every other band 30,000 counts either side of 32,768."""
+    rng = np.random.default_rng(13)
+    signs = dither_signs(count)
+    pixels = []
+    for n in range(count):
+        values = 32768 + 30000 * rng.choice([-1, 1], size=BANDS)
+        values[DEAD_BAND] = 30000 - signs[n][DEAD_BAND]
+        pixels.append(as_pixel(values))
+    return pixels
+
+
 class FaultCauses:
-    """Finds the causes of FAULT in each pass and the lane partials of the entry sum."""
+    """Finds the causes of FAULT in each pass, the entries behind the first and the lane partials of the entry sum."""
 
     def __init__(self, block):
         self.block = block
         self.first = None
+        self.diagonal = []
+        self.total = None
         self.split_lanes = 0
         self.lowest_lane = 0
 
@@ -693,6 +711,8 @@ class FaultCauses:
             causes.append("e")
         if causes and self.first is None:
             self.first = (len(self.block.results) - self.block.first_result, "+".join(causes))
+            self.diagonal = [(i, Q[i][i]) for i in range(BANDS) if Q[i][i] <= 0]
+            self.total = total
 
         # Count passes in which a lane's rows sum below zero while the whole matrix stays positive
         lanes = [sum(rows[i] for i in range(lane, BANDS, LANES)) for lane in range(LANES)]
@@ -894,6 +914,28 @@ def limits():
     case.reset_core(4, in_flight=False)
     case.read(STATUS)
     case.read(DITHER)
+
+    # Start again on a dead band, which sets FAULT by a diagonal entry
+    # The dead band's dither is cancelled, so its entry holds the block scale near 2^30 while
+    # the forgetting, carried in nu, shrinks every other entry by lambda a pass. After about
+    # 350 passes the rounding of the update leaves a live diagonal entry at zero or below,
+    # with the entry sum still near 2^30.
+    case.write(CTRL, 1)
+    case.sync()
+    first = len(case.block.results)
+    watch = watch_faults(case)
+    case.stream(dead_band_scene(DEAD_PIXELS))
+    case.quiet()
+    case.block.detector.observers.remove(watch)
+    fault_at = first_fault(case, first)
+    if watch.first != (fault_at, "diagonal") or fault_at > DEAD_PIXELS - 4:
+        raise ModelError("limits: the dead band sets FAULT at result %s by %s" % (fault_at, watch.first))
+    case.notes.append("dead band scene: FAULT from result %d of the start (%d of the run) by the diagonal, "
+                      "written as %s, entry sum %d, no negative e sum before it"
+                      % (fault_at, first + fault_at,
+                         ", ".join("Q(%d,%d) = %d" % (i, i, value) for i, value in watch.diagonal), watch.total))
+    case.write(CTRL, 0)
+    case.read(STATUS)
     case.end()
     return case
 
