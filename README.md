@@ -11,7 +11,7 @@ The picture is the base's converged detailed route (flow at a5e32c1, final stage
 RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between the product, the alignment and the sum"). From there on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit. Two have been made since, and the scan-inserted cell area stays within 0.04% of the frozen 892,079 um2, so the outline stays:
 
 - The sample, product and target arrays rotate one column a cycle in place of their 32-way column selects (9875e2a), for the routing records of the clean run (`runs/rtl-arrays-rotation.rst`). It was reviewed against the specification (cases 30 and 31 of `doc/design_review.rst`).
-- ``FAULT`` is also set by a non-positive sum of the matrix's entries and by a negative e sum (22ccdee, de235ba), for the failing model check `startup_step` (`runs/model-startup-step.rst`). The bench run `limits` drives it.
+- ``FAULT`` is also set by a non-positive sum of the matrix's entries and by a negative e sum (22ccdee, de235ba), for the failing model check `startup_step` (`runs/model-startup-step.rst`). The bench run `limits` drives it, and since 5a7e963 also with a scene in which a diagonal entry is the first cause. It was reviewed against the specification at a7b86a1 (cases 32 to 35 of `doc/design_review.rst`: a bench scene and three text corrections, all made).
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
@@ -22,8 +22,8 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Pixel time | at most 270 cycles | 270 cycles | bench run `workload` (`FIGURE cycles_per_pixel`), 829debc |
 | Turnaround | at most 14 cycles | 14 cycles | bench run `workload` (`FIGURE turnaround_cycles`), 829debc |
 | Pixel rate | at least 256,000 pixels/s | 277,785 pixels/s at 13.333 ns | from the two figures above |
-| Bench | every run passes | 12 of 12 runs pass, 14.8 s of simulation | sign-off bench check, 829debc |
-| Coverage | 90% of lines and branches | 99.28% of lines, 98.57% of branches, no exclusions | sign-off coverage check, 829debc |
+| Bench | every run passes | 12 of 12 runs pass, 16.2 s of simulation (`limits` with the dead-band scene, in which a diagonal entry sets ``FAULT`` first) | sign-off bench check, 5a7e963 |
+| Coverage | 90% of lines and branches | 99.28% of lines, 98.57% of branches, no exclusions | sign-off coverage check, 5a7e963 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90.0%; survivors 9, 102 and 109, the bit length, read word and lane exponent load mutants of the freeze under new numbers (`runs/bench-mutants.rst`) | sign-off mutants check, 829debc |
 | Cells | at most 261,000 | 128,066 in the scan-inserted netlist | scan stage, 08df977 |
 | Utilization | 44%, outline frozen at C = 892,079 um2 | 43.936%, C = 892,410 um2 (+0.04%) | `make utilization`, b966887 |
@@ -80,7 +80,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route. With the hold proof on its own core beside the other steps, a clean-clone run at a7b86a1 took 16 minutes (985 s), the proof 160 s of it.
 
 `make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
