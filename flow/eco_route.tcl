@@ -93,7 +93,17 @@ if {[setting ECO_ROUTE_SNAPSHOTS 0]} {
   set_debug_level DRT snapshot 1
   cd $flow_dir
 }
-route_or_mend [list -output_drc $report -verbose 1] $retry_db $retry_log $attempt $history
+# Stop after a given number of passes, for studies
+# ECO_ROUTE_END_ITER=N ends the router after N passes and takes its database
+# on as routed, markers and all, so that a resumed route can be finished and
+# read where it stands. Off by default: the stage routes to convergence.
+set route_options [list -output_drc $report -verbose 1]
+set end_iter [setting ECO_ROUTE_END_ITER 0]
+if {$end_iter > 0} {
+  lappend route_options -droute_end_iter $end_iter
+  puts "ECO_ROUTE_END_ITER=$end_iter: the router stops after $end_iter passes"
+}
+route_or_mend $route_options $retry_db $retry_log $attempt $history
 count_markers $report
 
 step "Check antennas"
