@@ -268,3 +268,5 @@ It went on again from the database of its 16th pass (1,249 markers) through the 
    1,249  1,249  1,249  1,248  1,242  1,240  1,238  1,237  1,198  1,197  1,192  1,184  1,159  1,159  1,141  1,141  1,141  2,161
 
 (18 passes to 14:48, 10 to 20 minutes each; the 18th is a pass that rips up more). It came down by about one percent a pass. A one-pass read-back of the database of its last pass (``detailed_route -droute_end_iter 1``, 4 threads, a script outside the flow) listed 1,141 markers: 905 of them in x 800 to 1,000 um, y 1,000 to 1,200 um, 506 in the 100 um tile at x 900, y 1,100; 108 in the band's west end, where the base's route ends; 733 met1 shorts, 195 met1 spacing, 112 met2 shorts, 88 met2 spacing. That is where the strip revision's density map has its fullest tile at global placement (61.8% at x 909, y 1,192 um, ``density_map_b``); on the route's database, cells other than fill, decap and taps take 4,370 of the 6,000 um2 in x 880 to 1,000 um, y 1,080 to 1,130 um (73%), after the tree, the repairs and the global route stage's slew repair. So the strip's route is held up by its density, which its pending row already carries, more than by the west end.
+
+The first ECO of the strip route (the route of the global route before the slew repair, with the pin swap) is recorded in ``runs/eco-stage.rst``, section "The strip revision's first ECO": 72 clock balance buffers, an expected skew of 0.532 ns, and 8,972 changed cells to route.

@@ -136,3 +136,8 @@ base: ECO stage with the corrected clock balance,ECO repairs,c79b32d (NUM_THREAD
 base: kept-wire ECO route going on from its best pass with every wire kept,ECO detailed route,e1d1fe1 with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"361 markers at the start; 145 after 23 passes and still after 27, 143 in the band's west end; running at the stop",892410,eco-stage.rst
 base: kept-wire route of the ECO with the corrected clock balance,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=4),not read,not read,not read,1048,"two starts of the router stopped on pins without access (DRT-1231) and mended by the retry; the third at 1,165 markers after 11 passes; running at the stop",892410,eco-stage.rst
 strip revision: route going on from its 16th resumed pass with every wire kept,detailed route,e1d1fe1 route.tcl with ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=6),not read,not read,not read,649,"1,249 markers at the start; 1,141 after 15 passes, 905 of them around the strip's fullest density tile; 2,161 after 18; running at the stop",892410,place-strip-chains.rst
+base: kept-wire ECO route going on from its 27th resumed pass,ECO detailed route,e1d1fe1 with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"136 markers at the start; 22 after 40 passes and still after 50; stopped",892410,eco-stage.rst
+base: the 22-marker ECO route taken through the stage and finished,ECO detailed route (two passes) and final stage,04c0e39 eco_route.tcl with ECO_ROUTE_END_ITER=1; finish.tcl of 5a7e963 (NUM_THREADS=7 and 8),-0.315,-1.629,-0.049,1048,"22 met1/met2 shorts in x 121-151 y 847-871; pin swap found one swap and was stopped in its reroute",892410,eco-stage.rst
+base: the band's west end routed again from its guides,ECO detailed route (study outside the flow),e1d1fe1 snapshot with 1568 nets unwired (NUM_THREADS=7),not read,not read,not read,1048,"5,747 markers after the first pass, 377 after 17, 1,537 after 18; stopped",892410,eco-stage.rst
+strip revision: first ECO on the strip route,ECO repairs,c79b32d eco.tcl with REVISION=htd_b (NUM_THREADS=7),-0.592,-9.913,not read,405,"72 clock balance buffers (expected skew 0.532 ns), 268 hold buffers, 1,584 diodes; 8,972 cells and 16,024 nets to route",892410,eco-stage.rst
+strip revision: kept-wire route of its first ECO,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,405,"76,474 markers after the first pass, 14,256 after 4; paused, running at the stop",892410,eco-stage.rst

@@ -15,7 +15,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 Synthesis now holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid puts the met3 pads of its rail via stacks on met3 tracks (`runs/pdn-via-stacks.rst`) and spaces its met4 straps at 135.7 um, five times the first pitch, which gave global routing 7% more capacity (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and to 0.63 on the strip revision, gives each result flop its own row in the result column, and stitches the strip revision's chains in the base's order before global placement (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics. The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
-The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected on the old route; since c79b32d on one consistent estimate, 24 buffers and 0.352 ns expected on the slew-repaired route), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had 509 markers after 18 passes (260 after 15); going on from that database through the ECO route stage's resume it came to 3 markers after 36 more passes, which the next seven did not clear, and was stopped by hand (`runs/eco-stage.rst`). An ECO on that database then measured the ECO's size after the slew repair: extracted setup -0.197 ns and 448 slew misses in place of -1.223 ns and 12,466, and 2,110 cells added, resized or moved (24 clock buffers, 71 resized, 6 buffers, 51 hold buffers, 5 resized for setup, 1,375 diodes) in place of 7,654. Its route keeping the other nets' wires still counted 1,200,929 markers after one pass: the extraction and the antenna repair rewrite every wire they read, as ordered trees without the router's patches. Since fdfd3a3 and 96c380d the ECO stage copies each net's wire ahead of the extraction and gives the copies back to the nets that it leaves alone, and takes the wire of a net whose pins the setup repair swapped. The kept-wire route of that ECO then counted 22,223, 7,595, 6,451, 4,060, 3,330, 2,953, 2,571, 2,327, 1,982, 1,716, 1,551 markers after its 11 passes, and was going on when this stop was taken, with a database after each pass in the build cache; its first passes are far below a full route's (89,858 for the eighth run's route from the guides), but from its sixth pass on it comes down more slowly than the base's full route did (1,551 after 11 passes, against 583), so keeping the wires has not yet been shown to shorten the ECO. Going on from its 13th pass with the extension-point nets unwired (1,338 nets) put it back to 4,124 markers; it came to 483 after 17 passes and was at 493 after 23, when it was stopped (3fcf239, 7 threads). A router pass on that database that kept every wire read 486 markers and no wire as diagonal, so `ROUTE_KEEP_EXTENSIONS=1` (774d3c3) keeps those wires on a resume: from there it came to 361 after 17 passes and 686 after 20, after a pass that rips up more, and going on from its 17th pass's database it came to 145 after 23 more passes, 143 of them in the band's west end, on wires that found no track among small cells. 469 of its 486 markers lie in the band's west end (x 62 to 241 um, y 833 to 899 um), pass control's reduction over the sample array, where every route of this design spends its tail. The final stage and sign-off in parts on its 12th pass (435 router markers, so no routing or DRC check; rows marked "ECO layout") read setup -0.379 ns at 8 endpoints, hold -0.055 ns at fast on scan data inputs, 505 pins over the slew limit at the slow corner and 30 antenna nets; clocks, placement, power and IR pass, and the project's clock check reads 0.582 ns of skew and 4.021 ns of insertion at the slow corner. The ECO's slew repair ran ahead of its antenna diodes; `flow/eco.tcl` now repairs slews again after them, which on the same route changed no cell at its default of no margin (the flow counts 96 pins over slew after the diodes on its estimates; of sign-off's 505 on the layout, most came with the ECO's unconverged route: of the 448 pins over slew ahead of the ECO, 392 are gone and 547 pins are new) and resized 1,356 cells at a margin of 20%. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set of the base's current design and no full sign-off run of either revision exist. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the route stage's resume and retry, the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
+The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`); rows marked "clean run" come from it. Since then the base's detailed route has converged to no router marker after 46 passes (`runs/route-strap-pitch.rst`). The final stage was run on that route itself, and sign-off read the layout in five parts with `--only` (`runs/signoff-route.rst`): routing, DRC, LVS, IR drop, clocks, rtl, equiv, crossings and the timing set-up checks pass; setup misses by 1.228 ns at 20 endpoints, 152 nets break an antenna rule and 12,535 pins miss the slew limit, all of which the ECO repairs. Rows marked "route" come from that run. The project's clock check now reads the final SPEF, and on that layout core_clk's skew at the slow corner is 0.644 ns against the 0.4 ns budget (`runs/clock-balance-route.rst`). The ECO stage has not yet completed a run on the route (`runs/eco-stage.rst`). It balances core_clk on the extracted route (26 buffers, 0.368 ns expected on the old route; since c79b32d on one consistent estimate, 24 buffers and 0.352 ns expected on the slew-repaired route), repairs slews, loads, hold and setup with the changed nets estimated from placement, then antennas, and writes the repaired placement (`flow/eco.tcl`); `flow/eco_route.tcl` routes it in detail, and starts the router again in a new process where it stops on a pin without access or a wire that it misreads as diagonal. Its repairs change 7,654 cells all over the die, so its router starts from the global route's guides and takes as long as a full route. Its tenth run went on from the ninth run's database of the thirteenth pass (`ECO_ROUTE_RESUME`, 328ad3b, 8 threads), which works, but stayed near a thousand markers for 21 passes, a quarter of them in the band's west end, where the ECO's buffers and diodes raise a 60 um square to 64% of its area, and was stopped at 938. The cause is upstream: nothing repaired slews after the global route stage's 5,401 antenna diodes, and the route then missed the slew limit at 12,535 pins. Since f723cc6 the global route stage repairs slews and loads after the diodes, on the global route's parasitics with a 20% margin: its run on the base's tree left 547 pins over the slew limit of 15,112 and took setup at global route from -1.072 to -0.239 ns, for 1.7% more cell area and an overflow of 1,048 in place of 842 (`runs/grt-slew-repair.rst`). Its detailed route had 509 markers after 18 passes (260 after 15); going on from that database through the ECO route stage's resume it came to 3 markers after 36 more passes, which the next seven did not clear, and was stopped by hand (`runs/eco-stage.rst`). An ECO on that database then measured the ECO's size after the slew repair: extracted setup -0.197 ns and 448 slew misses in place of -1.223 ns and 12,466, and 2,110 cells added, resized or moved (24 clock buffers, 71 resized, 6 buffers, 51 hold buffers, 5 resized for setup, 1,375 diodes) in place of 7,654. Its route keeping the other nets' wires still counted 1,200,929 markers after one pass: the extraction and the antenna repair rewrite every wire they read, as ordered trees without the router's patches. Since fdfd3a3 and 96c380d the ECO stage copies each net's wire ahead of the extraction and gives the copies back to the nets that it leaves alone, and takes the wire of a net whose pins the setup repair swapped. The kept-wire route of that ECO then counted 22,223, 7,595, 6,451, 4,060, 3,330, 2,953, 2,571, 2,327, 1,982, 1,716, 1,551 markers after its 11 passes, and was going on when this stop was taken, with a database after each pass in the build cache; its first passes are far below a full route's (89,858 for the eighth run's route from the guides), but from its sixth pass on it comes down more slowly than the base's full route did (1,551 after 11 passes, against 583), so keeping the wires has not yet been shown to shorten the ECO. Going on from its 13th pass with the extension-point nets unwired (1,338 nets) put it back to 4,124 markers; it came to 483 after 17 passes and was at 493 after 23, when it was stopped (3fcf239, 7 threads). A router pass on that database that kept every wire read 486 markers and no wire as diagonal, so `ROUTE_KEEP_EXTENSIONS=1` (774d3c3) keeps those wires on a resume: from there it came to 361 after 17 passes and 686 after 20, after a pass that rips up more, and going on from its 17th pass's database it came to 145 after 23 more passes, 143 of them in the band's west end, on wires that found no track among small cells. 469 of its 486 markers lie in the band's west end (x 62 to 241 um, y 833 to 899 um), pass control's reduction over the sample array, where every route of this design spends its tail. The final stage and sign-off in parts on its 12th pass (435 router markers, so no routing or DRC check; rows marked "ECO layout") read setup -0.379 ns at 8 endpoints, hold -0.055 ns at fast on scan data inputs, 505 pins over the slew limit at the slow corner and 30 antenna nets; clocks, placement, power and IR pass, and the project's clock check reads 0.582 ns of skew and 4.021 ns of insertion at the slow corner. That route went on to 22 markers after 40 more passes and stayed there for 10; all 22 lie in a 30 um square of the band's west end, where cells other than fill take 98% of the area. `ECO_ROUTE_END_ITER` (04c0e39, a study setting) took its database through the stage, the final stage ran on it, and a whole `signoff run` read it (rows marked "ECO layout", `runs/eco-stage.rst`): SIGNOFF FAIL, with routing and LVS failed on those shorts and the record check on figures that moved from the clean run's, antenna, slack and electrical open, and the other 23 checks passing, DRC, IR drop, clocks, gatesim, equiv and rtl among them. The ECO's slew repair ran ahead of its antenna diodes; `flow/eco.tcl` now repairs slews again after them, which on the same route changed no cell at its default of no margin (the flow counts 96 pins over slew after the diodes on its estimates; of sign-off's 505 on the layout, most came with the ECO's unconverged route: of the 448 pins over slew ahead of the ECO, 392 are gone and 547 pins are new) and resized 1,356 cells at a margin of 20%. The same stage on the strip revision's tree took its slew misses from 14,560 to 460 and its overflow from 405 to 649, but setup at global route from -1.089 to -1.295 ns. The strip revision's third route (7 threads, a report after each pass) reached one met1 short in its 33rd pass: in the a32o_1 `_119382_` the net of pin B1 crosses the met1 stub of pin B2 to reach its driver on the east. Its 38th pass's database was taken through two more passes with the same short, and the route stage's new second step, `flow/swap_pins.tcl`, exchanged the nets of B1 and B2, which the cell's function treats alike, and routed them again: the router then ended with no marker. That is the strip revision's first routed layout; the finishing stage ran on it, sign-off read it in parts (rows marked "strip route", `runs/place-strip-chains.rst`), where routing, DRC, LVS, rtl, equiv and frozen pass, and `make views REVISION=htd_b` wrote its hand-off views. No view set of the base's current design and no full sign-off run of either revision exist. The figures below name the commit of their run; the flow scripts of those runs from placement on are this commit's, apart from the global route stage's slew repair (the base's route and the strip's are from the stage before it), the route stage's resume and retry, the ECO stage, the clock check and the record and pending text. Design figures (bench, coverage, mutants, area) are from this commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,23 +33,23 @@ The last full run, `make signoff` from a clean checkout of commit 1dc272b, ended
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout 774d3c3 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow, the same on the 12th pass's layout (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | base: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
-| Antennas | none | ECO layout: 30 nets, 7 of them into SRAM data inputs; route: 152 nets, worst ratio 850 at met3; strip route: 175 nets (clean run: 177) | sign-off antenna check: ECO layout 774d3c3 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
-| Setup, func, slow corner, extracted | WNS 0 | ECO layout: -0.379 ns, 8 of 24,949 endpoints, pass control's reduction through the band's west end; route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check: ECO layout 774d3c3; route, flow a5e32c1/8a6937f; strip route ed17717 |
-| Hold, every corner, extracted | 0 | ECO layout: -0.028 ns at typical, -0.055 ns at fast (12 endpoints, scan data inputs); route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | sign-off slack check: ECO layout 774d3c3; route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Routing | no marker, no open or short | ECO layout: 22 router markers, and sign-off's routing check finds 21 met1 and met2 shorts, all in x 121 to 151 um, y 847 to 871 um of the band's west end (open); base route ahead of the ECO: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
+| Antennas | none | ECO layout: 30 nets, 6 of them into SRAM data inputs (the same 30 on the 12th pass's layout); route: 152 nets, worst ratio 850 at met3; strip route: 175 nets (clean run: 177) | sign-off antenna check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Setup, func, slow corner, extracted | WNS 0 | ECO layout: -0.316 ns, 8 of 24,949 endpoints, pass control's reduction through the band's west end (-0.379 ns on the 12th pass's layout); route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Hold, every corner, extracted | 0 | ECO layout: -0.028 ns at typical, -0.055 ns at fast in both modes (12 endpoints, scan data inputs); route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 runs on the held-register synthesis | sign-off gatesim check, 9753c2d |
 | Equivalence and rtl | proved | route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired); strip route: equiv, rtl and frozen (logic, ports and pin order against the base's route) pass | sign-off equiv and rtl checks on the route, flow a5e32c1/8a6937f; logic group on the strip route |
 | Crossings | listed and of the listed structure | 9 of 9 items | sign-off crossings check, d2b00b3 with cloned gates |
-| IR drop | 3% per rail, SRAMs at 6 mW | route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | sign-off ir check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
+| IR drop | 3% per rail, SRAMs at 6 mW | ECO layout: 0.232%; route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | sign-off ir check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Scan shift | every chain shifts | clean run: 8 of 8 chains on the final netlist | `make scan-sim-final`, 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
-| Power | | route: 157.8 mW on the workload at 13.333 ns; strip route: 157.9 mW (estimates) | sign-off power check on the route, flow a5e32c1/8a6937f; strip route ed17717 |
-| DRC | the kit's deck finds nothing | route and strip route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check on the route, flow a5e32c1/8a6937f, and on the strip route (ed17717 with the pin swap of fb838c8) |
-| LVS | every pin and port on its net | route and strip route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check on the route, flow a5e32c1/8a6937f, and on the strip route |
-| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes; on the ECO layout (435 router markers), timing and layout parts without routing, DRC and LVS: slack, electrical and antenna open, the rest of those pass; on the strip route, in parts, everything but slack, electrical, antenna and the clock slew passes; the function group was not run on either | `make signoff`, 1dc272b; `runs/signoff-route.rst` |
+| Power | | ECO layout: 159.9 mW on the workload at 13.333 ns; route: 157.8 mW; strip route: 157.9 mW (estimates) | sign-off power check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| DRC | the kit's deck finds nothing | ECO layout, route and strip route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | sign-off drc check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route (ed17717 with the pin swap of fb838c8) |
+| LVS | every pin and port on its net | ECO layout: 9 shorts, on the routing shorts' nets (open); route and strip route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | sign-off lvs check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route |
+| Sign-off | SIGNOFF PASS | last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes; on the ECO layout (22 router markers), a whole `signoff run`: SIGNOFF FAIL, routing, LVS and record failed, slack, electrical and antenna open, the other 23 checks pass; on the strip route, in parts, everything but slack, electrical, antenna and the clock slew passes; the function group was not run on those two | `make signoff`, 1dc272b; `runs/signoff-route.rst`; ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`) |
 
 Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
 
@@ -64,8 +64,8 @@ Open (the items with a key are listed in `signoff/pending`):
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in its 33rd pass, which the route stage's pin swap cleared. With the slew repair after the diodes the base overflows by 1,048 after the tree; that route had not finished when these figures were taken (`runs/grt-slew-repair.rst`).
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair. On the ECO layout of the slew-repaired route, with its ECO route at 435 markers, the keys `htd:slack`, `htd:electrical` and `htd:antenna` stand at -0.379 ns setup and -0.055 ns hold, 505 slew pins and 30 antenna nets.
 - core_clk's skew on the ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets, where the ECO's balance expected 0.328 ns (`runs/eco-stage.rst`); the route ahead of the ECO had 0.644 and 3.925 ns (`runs/clock-balance-route.rst`), and the tree stage, on placement estimates, 0.307 ns. The balance read its first arrival of each node with the net in front still extracted, since a bare estimate does not reach the timer's stored delays, and summed its shifts without the trunk's relief (its buffers at the spokes take every other sink about 0.1 to 0.2 ns earlier). Since c79b32d it times the whole tree on estimates with the extraction as per-sink offsets and measures every sink again after each pass: on the same route it puts the same 24 buffers and expects 0.352 ns. The layout differs from that by +0.056 to +0.389 ns per sink; the two latest spokes sit behind balance buffers that the legalizer moved up to 54 um from the crowded spoke column, whose routed output nets carry 0.145 and 0.060 pF on a route that had not converged. Sizing the spokes in place was tried and not kept: the balance judges it on estimated loads, 0.37 to 1.44 ns short of the extraction. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), at 145 after 23 passes and still after 27, nearly all in the band's west end. The kept-wire route of the ECO with the corrected clock balance (c79b32d) came to 1,165 markers after 11 passes, against 1,551 for the eleventh run's, after two starts stopped on pins without access that the retry mended. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
-- The strip revision's first routed layout (rows marked "strip route") has not had its ECO: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes, and going on again from there with every wire kept (`ROUTE_KEEP_EXTENSIONS=1`, 6 threads) to 1,141 after 15 more, still routing when these figures were taken; 905 of those markers lie around the strip's fullest density tile (x 800 to 1,000 um, y 1,000 to 1,200 um), where cells fill 73% of the area on the route's database.
+- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), came to 22 in its 68th pass from there and kept 22 through its 78th, when it was stopped: all 22 are shorts in a 30 um square of the band's west end, pass control's constant tables, where cells other than fill take 98% of the area and the ECO resized 9 cells and moved 34 (`htd:routing`, `htd:lvs`). Routing that region again from its guides with every other wire kept (1,568 nets) was tried and came down more slowly than the kept wires did. The kept-wire route of the ECO with the corrected clock balance (c79b32d) came to 1,165 markers after 11 passes, against 1,551 for the eleventh run's, after two starts stopped on pins without access that the retry mended, and going on from there to 110 after 23 more passes. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
+- The strip revision's first routed layout (rows marked "strip route") has had its ECO stage but not yet the ECO's route. That ECO (c79b32d's stage, 1,033 s, 7 threads) balances the clock with 72 buffers and expects 0.532 ns of skew, four spokes short of its window, and leaves 8,972 changed cells and 16,024 nets to route, since the route's global route predates the slew repair; its kept-wire route stood at SBECO markers after its first passes and goes on (`runs/eco-stage.rst`). On the layout itself: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes, and going on again from there with every wire kept (`ROUTE_KEEP_EXTENSIONS=1`, 6 threads) to 1,141 after 15 more, still routing when these figures were taken; 905 of those markers lie around the strip's fullest density tile (x 800 to 1,000 um, y 1,000 to 1,200 um), where cells fill 73% of the area on the route's database.
 - `flow/swap_pins.tcl` has cleared one short, on one route; its equivalence check has its own test in CI (`make swap-pins-test`, 25 cases, seven mutants killed by hand), but the swap and reroute step itself has run on that one marker and on the base route's three markers together with room for the cells at the other two (`SWAP_ROOM=1`), which left 32 markers where there had been 3, and the swap alone, which left 10 after six passes (`runs/eco-stage.rst`); so a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - No view set of the base's current design, and no full `make signoff` or release run of either revision, exists; the strip revision's views come from its route ahead of its ECO. The pin comparison passes on the final layouts of the base's route and the strip route (`runs/pin-compare-final.rpt`), neither of which has had its ECO.
@@ -94,7 +94,7 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 | `make congestion` | the global-route congestion map of a placement by layer, direction, area and unit, with a picture (`scripts/congestion_map.tcl`, `scripts/congestion_map.py`) |
 | `make route`, `make eco` | detailed routing, which stops while global routing overflows (the router's own gcell grid, stored in `5_1_grt.odb`) or setup misses by more than 5% of the period (`ROUTE_STUDY=1` routes anyway, two passes), and the ECO stage on the routed database |
 | `make route` settings | `ROUTE_SNAPSHOTS=1` has the router write `drt_iter<pass>.odb` after each pass, `ROUTE_RESUME=<database>` goes on from one (the nets with wire extensions lose their wires first, unless `ROUTE_KEEP_EXTENSIONS=1`, and where the router stops on a pin without access or a wire that it reads as diagonal the stage mends, writes `5_route_retry.odb` and exits with status 3 for make to start it again), and `ROUTE_DRC_STEP=<N>` writes the router's markers every N passes |
-| `make eco` settings | `ECO_ROUTE_SNAPSHOTS=1` has the ECO's router write `drt_iter<pass>.odb` after each pass, `ECO_ROUTE_RESUME=<database>` goes on from one, and `ECO_ROUTE_KEEP_WIRES=1` keeps the route's own wires of the nets that the repairs left alone (copied ahead of the extraction; not the default while no kept-wire ECO route has converged); `ROUTE_KEEP_EXTENSIONS=1` as in the route stage. The stage ends with the route stage's pin swap at its markers (`flow/swap_pins.tcl` with `SWAP_STAGE=eco`); `SWAP_ROOM=1` has that step also pad and legalize the cells at markers that no swap clears (off by default) |
+| `make eco` settings | `ECO_ROUTE_SNAPSHOTS=1` has the ECO's router write `drt_iter<pass>.odb` after each pass, `ECO_ROUTE_RESUME=<database>` goes on from one, `ECO_ROUTE_END_ITER=<N>` stops the router after N passes and takes its database on as routed (for studies), and `ECO_ROUTE_KEEP_WIRES=1` keeps the route's own wires of the nets that the repairs left alone (copied ahead of the extraction; not the default while no kept-wire ECO route has converged); `ROUTE_KEEP_EXTENSIONS=1` as in the route stage. The stage ends with the route stage's pin swap at its markers (`flow/swap_pins.tcl` with `SWAP_STAGE=eco`); `SWAP_ROOM=1` has that step also pad and legalize the cells at markers that no swap clears (off by default) |
 | `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 and of the holds of nu and w, exponents and mantissas |
 | `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins`, `swap-pins-test` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
