@@ -50,6 +50,23 @@ foreach inst [$block getInsts] {
 puts "removed $fillers decap and filler cells"
 set routed_states [cell_states]
 
+# Keep the fullest areas as routed
+# In the band's west end the route's last shorts sat where cells take 98%
+# of the area: the ECO resized 9 cells there and the legalizer moved 34
+# unchanged ones to make room, and their nets found no track again
+# (runs/eco-stage.rst). With ECO_FULL_FILL=<fraction> the cells of every
+# bin of ECO_FULL_BIN um (20 by default) filled to that fraction or more
+# are neither resized nor moved: the repairs buffer around them, and the
+# legalizer puts new cells outside them. Off by default.
+set kept_cells {}
+set full_fill [setting ECO_FULL_FILL 0]
+if {$full_fill > 0} {
+  set kept_cells [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 20]]
+  foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+  }
+}
+
 set before [cell_states]
 global_route -start_incremental
 
@@ -101,7 +118,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # it. Locking every unchanged cell left 885 cells without a place.
 step "Legalize"
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_kept_status $kept_cells LOCKED
 detailed_placement
+set_kept_status $kept_cells PLACED
 check_placement -verbose
 
 # Reroute the nets of every changed cell
@@ -158,7 +177,9 @@ repair_design -slew_margin [setting ECO_SLEW_MARGIN 0] -cap_margin [setting ECO_
 puts "after the repair: slew violations [sta::max_slew_violation_count],\
   capacitance violations [sta::max_capacitance_violation_count]"
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_kept_status $kept_cells LOCKED
 detailed_placement
+set_kept_status $kept_cells PLACED
 lassign [unwire_changed_cells $before] changed moved_nets
 puts "antenna legalization: $moved_nets nets to reroute"
 global_route -end_incremental -allow_congestion \
@@ -185,4 +206,7 @@ lassign [unwire_changed_cells $routed_states] changed unwired changed_nets
 puts "ahead of detailed routing: $changed cells added, resized or moved, $unwired nets without wires"
 lassign [restore_wires $saved_wires $changed_nets] restored dropped
 puts "the route's own wires back on $restored nets, $dropped copies dropped"
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 write_db $flow_dir/5_eco_placed.odb

@@ -305,3 +305,42 @@ proc restore_wires {saved changed} {
   }
   return [list $restored $dropped]
 }
+
+# Cells in the fullest bins of the die
+# Returns the cells other than fill, decap and taps whose centres lie in a
+# square bin of the given size (um) that cells fill to the given fraction or
+# more, counting each cell in the bin of its centre.
+proc cells_in_full_bins {fill bin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set size [expr {$bin * $dbu}]
+  set area [dict create]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {fill|decap|tap} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {int(([$box xMin] + [$box xMax]) / 2 / $size)}],[expr {int(([$box yMin] + [$box yMax]) / 2 / $size)}]
+    dict incr area $key [expr {[$master getWidth] * [$master getHeight]}]
+    dict lappend members $key $inst
+  }
+  set cells {}
+  set bins 0
+  dict for {key used} $area {
+    if {$used >= $fill * $size * $size} {
+      lappend cells {*}[dict get $members $key]
+      incr bins
+    }
+  }
+  puts "full bins: $bins of [dict size $area] bins of $bin um at [expr {100 * $fill}]% or more, [llength $cells] cells"
+  return $cells
+}
+
+# Lock or free the kept cells around a legalization
+proc set_kept_status {cells status} {
+  foreach inst $cells {
+    $inst setPlacementStatus $status
+  }
+}
