@@ -50,23 +50,6 @@ foreach inst [$block getInsts] {
 puts "removed $fillers decap and filler cells"
 set routed_states [cell_states]
 
-# Keep the fullest areas as routed
-# In the band's west end the route's last shorts sat where cells take 98%
-# of the area: the ECO resized 9 cells there and the legalizer moved 34
-# unchanged ones to make room, and their nets found no track again
-# (runs/eco-stage.rst). With ECO_FULL_FILL=<fraction> the cells of every
-# bin of ECO_FULL_BIN um (20 by default) filled to that fraction or more
-# are neither resized nor moved: the repairs buffer around them, and the
-# legalizer puts new cells outside them. Off by default.
-set kept_cells {}
-set full_fill [setting ECO_FULL_FILL 0]
-if {$full_fill > 0} {
-  set kept_cells [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 20]]
-  foreach inst $kept_cells {
-    $inst setDoNotTouch 1
-  }
-}
-
 set before [cell_states]
 global_route -start_incremental
 
@@ -93,6 +76,27 @@ if {$clock_window > 0} {
       read_spef -corner $corner $::flow_dir/5_eco_before_$corner.spef
     }
   }
+}
+
+# Keep the fullest areas as routed
+# In the band's west end the route's last shorts sat where cells take 98%
+# of the area: the ECO resized 9 cells there and the legalizer moved 34
+# unchanged ones to make room, and their nets found no track again
+# (runs/eco-stage.rst). With ECO_FULL_FILL=<fraction> the cells of every
+# bin of ECO_FULL_BIN um (20 by default) filled to that fraction or more
+# are neither resized nor moved: the repairs buffer around them, and the
+# legalizer puts new cells outside them. The clock balance runs ahead of
+# this, since it reconnects pins of cells in those bins. Off by default.
+set kept_cells {}
+set full_fill [setting ECO_FULL_FILL 0]
+if {$full_fill > 0} {
+  foreach inst [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 20]] {
+    if {[dict exists $routed_states [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
+  puts "kept as routed: [llength $kept_cells] cells"
 }
 
 # Repair slews, loads and fanout first
