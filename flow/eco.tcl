@@ -78,25 +78,25 @@ if {$clock_window > 0} {
   }
 }
 
-# Keep the fullest areas as routed
+# Keep the fullest areas in place
 # In the band's west end the route's last shorts sat where cells take 98%
 # of the area: the ECO resized 9 cells there and the legalizer moved 34
 # unchanged ones to make room, and their nets found no track again
 # (runs/eco-stage.rst). With ECO_FULL_FILL=<fraction> the cells of every
 # bin of ECO_FULL_BIN um (20 by default) filled to that fraction or more
-# are neither resized nor moved: the repairs buffer around them, and the
-# legalizer puts new cells outside them. The clock balance runs ahead of
-# this, since it reconnects pins of cells in those bins. Off by default.
+# stay where they are through both legalizations, so that a new or resized
+# cell there moves out instead. Marking them do-not-touch as well stopped
+# hold repair, which buffers at a driver pin (RSZ-3009). The clock balance
+# runs ahead of this, and its new buffers stay free. Off by default.
 set kept_cells {}
 set full_fill [setting ECO_FULL_FILL 0]
 if {$full_fill > 0} {
   foreach inst [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 20]] {
     if {[dict exists $routed_states [$inst getName]]} {
-      $inst setDoNotTouch 1
       lappend kept_cells $inst
     }
   }
-  puts "kept as routed: [llength $kept_cells] cells"
+  puts "kept in place: [llength $kept_cells] cells"
 }
 
 # Repair slews, loads and fanout first
@@ -210,7 +210,4 @@ lassign [unwire_changed_cells $routed_states] changed unwired changed_nets
 puts "ahead of detailed routing: $changed cells added, resized or moved, $unwired nets without wires"
 lassign [restore_wires $saved_wires $changed_nets] restored dropped
 puts "the route's own wires back on $restored nets, $dropped copies dropped"
-foreach inst $kept_cells {
-  $inst setDoNotTouch 0
-}
 write_db $flow_dir/5_eco_placed.odb
