@@ -122,9 +122,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # it. Locking every unchanged cell left 885 cells without a place.
 step "Legalize"
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_kept_status $kept_cells LOCKED
+set_kept_status $kept_cells LOCKED $routed_states
 detailed_placement
-set_kept_status $kept_cells PLACED
+set_kept_status $kept_cells PLACED $routed_states
 check_placement -verbose
 
 # Reroute the nets of every changed cell
@@ -181,9 +181,9 @@ repair_design -slew_margin [setting ECO_SLEW_MARGIN 0] -cap_margin [setting ECO_
 puts "after the repair: slew violations [sta::max_slew_violation_count],\
   capacitance violations [sta::max_capacitance_violation_count]"
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_kept_status $kept_cells LOCKED
+set_kept_status $kept_cells LOCKED $routed_states
 detailed_placement
-set_kept_status $kept_cells PLACED
+set_kept_status $kept_cells PLACED $routed_states
 lassign [unwire_changed_cells $before] changed moved_nets
 puts "antenna legalization: $moved_nets nets to reroute"
 global_route -end_incremental -allow_congestion \

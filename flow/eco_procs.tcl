@@ -339,8 +339,13 @@ proc cells_in_full_bins {fill bin} {
 }
 
 # Lock or free the kept cells around a legalization
-proc set_kept_status {cells status} {
+# A kept cell that a repair resized is left free, so that it can move out.
+proc set_kept_status {cells status states} {
   foreach inst $cells {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {$status eq "LOCKED" && [dict get $states [$inst getName]] ne $now} {
+      continue
+    }
     $inst setPlacementStatus $status
   }
 }
