@@ -141,3 +141,5 @@ base: the 22-marker ECO route taken through the stage and finished,ECO detailed 
 base: the band's west end routed again from its guides,ECO detailed route (study outside the flow),e1d1fe1 snapshot with 1568 nets unwired (NUM_THREADS=7),not read,not read,not read,1048,"5,747 markers after the first pass, 377 after 17, 1,537 after 18; stopped",892410,eco-stage.rst
 strip revision: first ECO on the strip route,ECO repairs,c79b32d eco.tcl with REVISION=htd_b (NUM_THREADS=7),-0.592,-9.913,not read,405,"72 clock balance buffers (expected skew 0.532 ns), 268 hold buffers, 1,584 diodes; 8,972 cells and 16,024 nets to route",892410,eco-stage.rst
 strip revision: kept-wire route of its first ECO,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,405,"76,474 markers after the first pass, 14,256 after 4; paused, running at the stop",892410,eco-stage.rst
+base: kept-wire route of the corrected-balance ECO going on from its 11th pass,ECO detailed route,c79b32d with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"one start stopped on DRT-1231 and mended; 1,206 markers after the first pass of the second, 36 after 32; running at the stop",892410,eco-stage.rst
+base: ECO keeping the full bins in place (first trial),ECO repairs,880b50b with ECO_FULL_FILL=0.95 (NUM_THREADS=7),not read,not read,not read,1048,"2,723 cells locked in 76 bins; 2,087 cells and 1,923 nets to route; in the west end's full area still 3 resized and 10 unchanged cells moved; three earlier starts stopped (ODB-0370, RSZ-3009, DPL-0033); not routed",892410,eco-stage.rst

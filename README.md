@@ -64,7 +64,7 @@ Open (the items with a key are listed in `signoff/pending`):
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On the base it overflows by 347 before the tree and 842 after it, at the lanes' end and the band's west end, after the arrays' rotation, the placement settings, the tables' padding and the strap pitch, each with its record; its detailed route nevertheless converged to no marker. The strip revision overflows by 144 and 405, after its chains were stitched before placement and its routability mode given a cap of 0.63 (`runs/place-strip-chains.rst`); its detailed route came down to one met1 short in its 33rd pass, which the route stage's pin swap cleared. With the slew repair after the diodes the base overflows by 1,048 after the tree; that route had not finished when these figures were taken (`runs/grt-slew-repair.rst`).
 - Sign-off of the base's route, ahead of the ECO (`htd:*`, `runs/signoff-route.rst`): setup -1.228 ns at 20 endpoints through pass control's constant tables, 152 antenna nets, and 12,535 pins over the slew limit at the slow corner. DRC and LVS pass on it. The ECO stage, which repairs all but DRC, has not completed a run (`runs/eco-stage.rst`). Its fourth run showed that repair_design, with the extracted parasitics of the changed nets estimated from placement, took the worst setup path to within 0.03 ns of its 0.1 ns margin before setup repair. On the ECO layout of the slew-repaired route, with its ECO route at 435 markers, the keys `htd:slack`, `htd:electrical` and `htd:antenna` stand at -0.379 ns setup and -0.055 ns hold, 505 slew pins and 30 antenna nets.
 - core_clk's skew on the ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets, where the ECO's balance expected 0.328 ns (`runs/eco-stage.rst`); the route ahead of the ECO had 0.644 and 3.925 ns (`runs/clock-balance-route.rst`), and the tree stage, on placement estimates, 0.307 ns. The balance read its first arrival of each node with the net in front still extracted, since a bare estimate does not reach the timer's stored delays, and summed its shifts without the trunk's relief (its buffers at the spokes take every other sink about 0.1 to 0.2 ns earlier). Since c79b32d it times the whole tree on estimates with the extraction as per-sink offsets and measures every sink again after each pass: on the same route it puts the same 24 buffers and expects 0.352 ns. The layout differs from that by +0.056 to +0.389 ns per sink; the two latest spokes sit behind balance buffers that the legalizer moved up to 54 um from the crowded spoke column, whose routed output nets carry 0.145 and 0.060 pF on a route that had not converged. Sizing the spokes in place was tried and not kept: the balance judges it on estimated loads, 0.37 to 1.44 ns short of the extraction. The spokes from the clock pin run at default width, since a double-width rule stalled global routing.
-- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), came to 22 in its 68th pass from there and kept 22 through its 78th, when it was stopped: all 22 are shorts in a 30 um square of the band's west end, pass control's constant tables, where cells other than fill take 98% of the area and the ECO resized 9 cells and moved 34 (`htd:routing`, `htd:lvs`). Routing that region again from its guides with every other wire kept (1,568 nets) was tried and came down more slowly than the kept wires did. The kept-wire route of the ECO with the corrected clock balance (c79b32d) came to 1,165 markers after 11 passes, against 1,551 for the eleventh run's, after two starts stopped on pins without access that the retry mended, and going on from there to 110 after 23 more passes. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
+- The ECO's detailed route on the route of the flow before the slew repair takes as long as a full route and did not converge: going on from a snapshot (`ECO_ROUTE_RESUME`) works, but its tenth run stayed near a thousand markers for 21 passes, with the band's west end, where its repairs crowd in, setting the pace (`runs/eco-stage.rst`). The slew repair at global route shrank the ECO to 2,110 changed cells on the new route's 18th-pass database, and the ECO stage now keeps the route's own wires, but its kept-wire route has not converged yet, and from its sixth pass it comes down more slowly than a full route: no base layout with its ECO and a converged route exists; the routes going on from it stood at 493 (stopped) and 686 markers, and the latest, from the best of those passes (361 markers), came to 22 in its 68th pass from there and kept 22 through its 78th, when it was stopped: all 22 are shorts in a 30 um square of the band's west end, pass control's constant tables, where cells other than fill take 98% of the area and the ECO resized 9 cells and moved 34 (`htd:routing`, `htd:lvs`). Routing that region again from its guides with every other wire kept (1,568 nets) was tried and came down more slowly than the kept wires did. An ECO that keeps the cells of full 20 um bins in place (`ECO_FULL_FILL`, 880b50b) ran at 95% but did not reach that area, whose cells straddle bins at 93% and 74%; it was not routed. The kept-wire route of the ECO with the corrected clock balance (c79b32d) came to 1,165 markers after 11 passes, against 1,551 for the eleventh run's, after two starts stopped on pins without access that the retry mended, and going on from there to 36 after 32 more passes. The new base route itself stands at 3 markers (stopped by hand); one is on equivalent pins of an a32o_1, the other two between abutting cells on nets that share no cell. The router can stop on a pin of a net that keeps its wires (DRT-1231 on the converged route read back unchanged, and on the route stage's first resume), which costs a start of the router each time.
 - The strip revision's first routed layout (rows marked "strip route") has had its ECO stage but not yet the ECO's route. That ECO (c79b32d's stage, 1,033 s, 7 threads) balances the clock with 72 buffers and expects 0.532 ns of skew, four spokes short of its window, and leaves 8,972 changed cells and 16,024 nets to route, since the route's global route predates the slew repair; its kept-wire route stood at 14,256 markers after its first four passes and goes on (`runs/eco-stage.rst`). On the layout itself: 175 antenna nets, setup -0.593 ns, hold -0.081 ns, 12,110 pins over slew and 10 clock pins over the clock slew limit stay open (`htd_b:*`). Its route is from the global route stage before the slew repair. Its hold misses are traced (`runs/place-strip-chains.rst`): the worst is register-port data straight into the target RAM, whose clock pin's tree buffer drives a long wire, 0.30 ns late at the fast corner. Its route of the slew-repaired global route (7 threads) reached 2,332 markers after 11 passes; going on from that database through the route stage's resume, which took 1,357 nets' wires, it came to 1,249 after 16 more passes, and going on again from there with every wire kept (`ROUTE_KEEP_EXTENSIONS=1`, 6 threads) to 1,141 after 15 more, still routing when these figures were taken; 905 of those markers lie around the strip's fullest density tile (x 800 to 1,000 um, y 1,000 to 1,200 um), where cells fill 73% of the area on the route's database.
 - `flow/swap_pins.tcl` has cleared one short, on one route; its equivalence check has its own test in CI (`make swap-pins-test`, 25 cases, seven mutants killed by hand), but the swap and reroute step itself has run on that one marker and on the base route's three markers together with room for the cells at the other two (`SWAP_ROOM=1`), which left 32 markers where there had been 3, and the swap alone, which left 10 after six passes (`runs/eco-stage.rst`); so a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones.
 - The strip revision's density map has 68 tiles over 60%, at most 61.8% (`density_map_b`): at the base's cap of 0.60 only two tiles were over, but its global route overflowed five times as much. 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
