@@ -96,7 +96,7 @@ final: $(FLOW_DIR)/6_final.gds
 # so that detailed routing restarts from its database.
 grt: $(FLOW_DIR)/5_1_grt.odb
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl $(SETUP)
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl flow/spread.tcl $(SETUP)
 	$(call stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
 
 # Where the route ends with markers between two nets on equivalent input

@@ -95,6 +95,45 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 puts "global route overflow after the repair: [grid_overflow]"
 
+# Spread the full bins ahead of detailed routing (flow/spread.tcl)
+# The cells of every 20 um bin filled to SPREAD_FILL or more are padded by a
+# site on each side and legalized, so that the legalizer moves some of them
+# into the free sites around; SPREAD_FILL=1 leaves the placement alone. The
+# database ahead of the step is written for studies of it. In its first run
+# (fill 0.85, three rounds, on the base's tree of this flow, NUM_THREADS=8)
+# it took the bins at 90% or more from 189 to 51, but moved 19,580 cells by
+# up to 82.8 um, and took setup at global route from -0.239 to -1.864 ns and
+# the overflow from 1,048 to 4,080 (runs/grt-spread.rst), so it now starts
+# at 90% and repairs setup after it.
+step "Write the database ahead of spreading"
+write_db $flow_dir/5_1_grt_unspread.odb
+source [file join [file dirname [info script]] spread.tcl]
+set spread_fill [setting SPREAD_FILL 0.90]
+step "Spread the full bins"
+if {$spread_fill < 1.0} {
+  global_route -start_incremental
+  spread_full_bins $spread_fill [setting SPREAD_BIN 20] [setting SPREAD_PADDING 1] [setting SPREAD_ROUNDS 2]
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $flow_dir/5_route_congestion_spread.rpt
+  puts "global route overflow after spreading: [grid_overflow]"
+
+  # The estimate is made afresh here, right ahead of the repair (EST-0104 above)
+  step "Repair setup after spreading"
+  estimate_parasitics -global_routing
+  report_wns -digits 3
+  repair_timing -setup -repair_tns 20
+  global_route -start_incremental
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $flow_dir/5_route_congestion_spread_setup.rpt
+  check_placement -verbose
+  puts "global route overflow after the setup repair: [grid_overflow]"
+  report_bin_fill "after the setup repair" [setting SPREAD_BIN 20]
+} else {
+  report_bin_fill "not spread" [setting SPREAD_BIN 20]
+}
+
 # Fill the rows ahead of detailed routing
 # Decap cells placed after routing can land against wires, so every gap is
 # filled now. filler_placement ignores the tie cells' padding, and
