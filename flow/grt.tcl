@@ -29,14 +29,17 @@ route_globally $flow_dir/5_route_congestion.rpt
 # period. The repaired cells are legalized and their nets routed again.
 # The incremental route starts only for legalization: with it running, the
 # repair stayed at its first step for over 12 minutes.
+proc repair_setup_at_global_route {args} {
+  estimate_parasitics -global_routing
+  report_wns -digits 3
+  repair_timing -setup -repair_tns 20
+  global_route -start_incremental
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental -allow_congestion {*}$args
+}
 step "Repair setup at global route"
-estimate_parasitics -global_routing
-report_wns -digits 3
-repair_timing -setup -repair_tns 20
-global_route -start_incremental
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-global_route -end_incremental -allow_congestion
+repair_setup_at_global_route
 
 # Protect gates on long nets
 # The SRAM inputs count here only through the gate areas of their LEF copies.
@@ -119,14 +122,7 @@ if {$spread_fill < 1.0} {
 
   # The estimate is made afresh here, right ahead of the repair (EST-0104 above)
   step "Repair setup after spreading"
-  estimate_parasitics -global_routing
-  report_wns -digits 3
-  repair_timing -setup -repair_tns 20
-  global_route -start_incremental
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $flow_dir/5_route_congestion_spread_setup.rpt
+  repair_setup_at_global_route -congestion_report_file $flow_dir/5_route_congestion_spread_setup.rpt
   check_placement -verbose
   puts "global route overflow after the setup repair: [grid_overflow]"
   report_bin_fill "after the setup repair" [setting SPREAD_BIN 20]
