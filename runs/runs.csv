@@ -143,3 +143,7 @@ strip revision: first ECO on the strip route,ECO repairs,c79b32d eco.tcl with RE
 strip revision: kept-wire route of its first ECO,ECO detailed route,c79b32d with ECO_ROUTE_KEEP_WIRES=1 and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,405,"76,474 markers after the first pass, 14,256 after 4; paused, running at the stop",892410,eco-stage.rst
 base: kept-wire route of the corrected-balance ECO going on from its 11th pass,ECO detailed route,c79b32d with ECO_ROUTE_RESUME and ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,1048,"one start stopped on DRT-1231 and mended; 1,206 markers after the first pass of the second, 36 after 32; running at the stop",892410,eco-stage.rst
 base: ECO keeping the full bins in place (first trial),ECO repairs,880b50b with ECO_FULL_FILL=0.95 (NUM_THREADS=7),not read,not read,not read,1048,"2,723 cells locked in 76 bins; 2,087 cells and 1,923 nets to route; in the west end's full area still 3 resized and 10 unchanged cells moved; three earlier starts stopped (ODB-0370, RSZ-3009, DPL-0033); not routed",892410,eco-stage.rst
+base: global route stage with full bins spread at 0.85 (three rounds; first trial),global route,ec87569's step at fill 0.85 and three rounds without the setup repair after it (NUM_THREADS=8),-1.864,-106.796,-0.091,4080,"not routed; bins at 90% or more 189 to 51; 19,580 cells moved up to 82.8 um",892410,grt-spread.rst
+base: global route stage with full bins spread at 0.90 (two rounds) and setup repaired after,global route,ec87569 (NUM_THREADS=4),-0.143,-0.991,0.016,2112,"bins at 90% or more 189 to 58; 10,453 cells moved up to 48.5 um; 904 slew pins",892410,grt-spread.rst
+strip revision: global route stage with full bins spread at 0.90 (two rounds) and setup repaired after,global route,ec87569 (NUM_THREADS=4),-0.708,-6.437,-0.160,2618,"bins at 90% or more 220 to 64; 13,486 cells moved up to 79.4 um; 819 slew pins",892410,grt-spread.rst
+base: spreading settings compared on one fresh global route each,global route (study outside the flow),ec87569's procedures on the stage's database ahead of the step (NUM_THREADS=4),see record,see record,not read,"1,129 none; 1,249 at 0.95; 1,703 at 0.90; 3,246 at 0.85",not routed,892410,grt-spread.rst
