@@ -101,6 +101,8 @@ What it shows
 
 Spreading trades global congestion for local room. Each setting that empties the hot area raises the global route's overflow, by half at 0.90 and threefold at 0.85, since the moved cells' wires now cross bin edges that were already busy. This is the same trade as padding the tables at placement (``runs/place-table-padding.rst``), at a smaller scale. 0.95 in one round barely touches the hot area (96.1%), because its cells sit across several 20 um bins below 95%. 0.90 in two rounds takes it to 87.9% for 50% more overflow. The setup repair after the step gains back more than the spread cost on the base, where setup at global route ends better than before the step (-0.143 against -0.239 ns). The strip revision's overflow rose fourfold, so the step costs it more.
 
+Where the overflow grew, from the congestion reports of those fresh global routes (overflow summed per gcell edge, in tiles of 250 um; the sums are the report's, 877 for no spreading against the router's 1,129): at the lanes' end, x 1,250 to 1,500 um, y 750 to 1,000 um, 222 without spreading, 214 at 0.95, 319 at 0.90 and 699 at 0.85; in the band's west end, x 0 to 250 um, y 750 to 1,000 um, 163, 178, 232 and 328; and north of the band, x 750 to 1,000 um, y 1,000 to 1,250 um, 10, 47, 113 and 321. So the cost comes where the spread cells were, in the areas that already overflowed.
+
 The stage's default is fill 0.90 and two rounds, with the setup repair after it. Whether the detailed route converges sooner on that trade is the open question. The detailed routes of both revisions from these stage runs are recorded below as they go.
 
 Detailed routes
