@@ -109,3 +109,14 @@ Detailed routes
 ---------------
 
 Base: ``make route NUM_THREADS=8 ROUTE_SNAPSHOTS=1`` on the stage run at fill 0.90, started with overflow 2,112 and the gate's setup at 0.722 ns. Strip revision: the same with ``REVISION=htd_b NUM_THREADS=7``, overflow 2,618, gate setup 0.587 ns. For comparison, the unspread routes of the same stage at f723cc6 had 260 markers after 15 passes and 509 after 18 (base, 8 threads), and 2,332 after 11 (strip revision, 7 threads).
+
+Markers after each pass, as far as the routes came before this record was written (both were paused for a CI run):
+
+.. code-block:: text
+
+   base, spread:          88,976  60,863  59,547  26,197  14,814
+   base, f723cc6 stage:   81,460  52,946  51,789  18,629   8,056  (same threads)
+   strip, spread:         96,111  70,129  66,635
+   strip, before the slew repair (ed17717):  79,457  51,835  49,510
+
+The spread routes run 9 to 84% above the unspread ones in these early passes, as their larger overflow predicts. Their passes took about 28 minutes each on this machine with both routes side by side. Neither had reached the tail, where the spread should help, so the step is not yet shown to shorten the route. If the tail does not come sooner, the default goes back to ``SPREAD_FILL=1``.

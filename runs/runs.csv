@@ -147,3 +147,5 @@ base: global route stage with full bins spread at 0.85 (three rounds; first tria
 base: global route stage with full bins spread at 0.90 (two rounds) and setup repaired after,global route,ec87569 (NUM_THREADS=4),-0.143,-0.991,0.016,2112,"bins at 90% or more 189 to 58; 10,453 cells moved up to 48.5 um; 904 slew pins",892410,grt-spread.rst
 strip revision: global route stage with full bins spread at 0.90 (two rounds) and setup repaired after,global route,ec87569 (NUM_THREADS=4),-0.708,-6.437,-0.160,2618,"bins at 90% or more 220 to 64; 13,486 cells moved up to 79.4 um; 819 slew pins",892410,grt-spread.rst
 base: spreading settings compared on one fresh global route each,global route (study outside the flow),ec87569's procedures on the stage's database ahead of the step (NUM_THREADS=4),see record,see record,not read,"1,129 none; 1,249 at 0.95; 1,703 at 0.90; 3,246 at 0.85",not routed,892410,grt-spread.rst
+base: detailed route of the spread global route,detailed route,ec87569 route stage (NUM_THREADS=8),not read,not read,not read,2112,"88,976 ... 14,814 markers after 5 passes; running at the stop",892410,grt-spread.rst
+strip revision: detailed route of the spread global route,detailed route,ec87569 route stage (NUM_THREADS=7),not read,not read,not read,2618,"96,111 ... 66,635 markers after 3 passes; running at the stop",892410,grt-spread.rst
