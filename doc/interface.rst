@@ -151,7 +151,7 @@ Pixel input
 
 A pixel is 16 beats. Beat b carries band 2b in ``pix_tdata[15:0]`` and band 2b+1 in ``pix_tdata[31:16]``, each an unsigned 16-bit count. ``pix_tlast`` must be high on beat 15 and low on beats 0 to 14. A beat is transferred in each cycle in which ``pix_tvalid`` and ``pix_tready`` are both high.
 
-The FIFO holds 32 pixels. ``pix_tready`` comes from a register, so it looks one beat ahead. It is low during a core reset and when 32 complete pixels are waiting. With 31 waiting it also falls for one cycle after each offered beat 15 of the pixel in progress, until that beat is taken, so that a 33rd pixel can never start. A pixel that has started always has room, and at most 30 waiting pixels never hold it low. The FIFO counts beats and releases a pixel to the detector only when its beat 15 carries ``pix_tlast``. It handles framing errors as follows.
+The FIFO holds 32 pixels. ``pix_tready`` comes from a register, so it looks one beat ahead. It is low during a core reset and when 32 complete pixels are waiting. With 31 waiting it is low in every other cycle while beat 15 of the pixel in progress is the next beat, until that beat is taken, so that a 33rd pixel can never start. A pixel that has started always has room, and at most 30 waiting pixels never hold it low. The FIFO counts beats and releases a pixel to the detector only when its beat 15 carries ``pix_tlast``. It handles framing errors as follows.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ Register port
 
 The register port is synchronous to ``reg_clk``. The host raises ``reg_req`` together with ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and holds all four until the end of the cycle in which ``reg_ack`` is high. The block raises ``reg_ack`` for exactly one cycle per request, with ``reg_rdata`` valid in that cycle. ``reg_req`` is not sampled at the edge that ends an acknowledge cycle, so a host can keep ``reg_req`` high and change the fields in the cycle after ``reg_ack`` to start the next transfer. ``reg_rdata`` is zero outside acknowledge cycles and after writes.
 
-The registers live in the core domain, so every transfer crosses twice, as a four-phase request and acknowledge. A transfer to a register takes 4 to 8 ``reg_clk`` cycles. A transfer to the target RAM can wait up to 32 more ``clk`` cycles while the detector reads a target on the same RAM port, and a ``MATRIX_DATA`` read can wait for the end of a pass, up to 290 ``clk`` cycles (about 80 ``reg_clk`` cycles).
+The registers live in the core domain, so every transfer crosses twice, as a four-phase request and acknowledge. A transfer to a register takes 4 to 8 ``reg_clk`` cycles. A ``MATRIX_DATA`` read takes 6 ``clk`` cycles more for its bank read, and while a pass is in progress it can wait for the end of the pass, up to 290 ``clk`` cycles (about 80 ``reg_clk`` cycles). A transfer to the target RAM can wait up to 32 more ``clk`` cycles while the detector reads a target on the same RAM port.
 
 Addresses are 32-bit word addresses.
 
@@ -246,7 +246,7 @@ Addresses are 32-bit word addresses.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 running, bit 1 ``BUSY`` (a pass is in progress or a pixel is held), bit 2 ``FAULT`` (it rises at the end of the pass that sets it, one beat ahead of the first result beat with the ``fault`` bit), bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
+     - bit 0 running (1 from a start until the detector is idle after ``RUN`` is cleared), bit 1 ``BUSY`` (a pass is in progress or a pixel is held; the last result beat follows, see Passes), bit 2 ``FAULT`` (it rises at the end of the pass that sets it, one beat ahead of the first result beat with the ``fault`` bit), bits 13:8 the number of complete pixels in the FIFO, bits 23:16 ``TARGET_VALID``
    * - 0x004
      - ``DROPS``
      - RO
@@ -283,7 +283,7 @@ Addresses are 32-bit word addresses.
      -
      - band b of target q in bits 15:0, signed; bits 31:16 are stored and read back but not used
 
-Other addresses read as zero and ignore writes, and are acknowledged. The target RAM is not reset, so a target must be written before its scores mean anything. A target is the expected difference between the target's spectrum and the background, in counts, as formed by the host.
+Other addresses read as zero and ignore writes, and are acknowledged. Bits that a register's row does not list read as zero and ignore writes. The target RAM is not reset, so a target must be written before its scores mean anything. A target is the expected difference between the target's spectrum and the background, in counts, as formed by the host.
 
 Control
 ~~~~~~~
@@ -422,7 +422,7 @@ Pass control and detect hold their scalars as F = (m, x), m an unsigned 24-bit m
 Passes
 ------
 
-The detector works in passes, each of which streams the matrix once. A pass n that updates with pixel n reads Q, forms and writes the new matrix, and from the entries just written accumulates the product vector of pixel n+1. The result of pixel n+1 is formed at the end of that pass and during the next. There are four kinds of pass.
+The detector works in passes, each of which streams the matrix once. A pass n that updates with pixel n reads Q, forms and writes the new matrix, and from the entries just written accumulates the product vector of pixel n+1. The result of pixel n+1 is formed at the end of that pass and during the next, and its beat appears 26 ``clk`` cycles after the next pass ends, or later while the output stalls. There are four kinds of pass.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +496,7 @@ In a prime or update pass the lanes accumulate, for each row i, the exact intege
 
    e  = max(0, sum over i of r'(i) m_u'(i) 2^x_u'(i))      exact
    ef = to_F(e)
-   den = add(max(tau, scale(ef, -10)), ef)
+   den = add(max(tau, scale(ef, -10)), ef)   with tau after this pass's own update below
    s   = recip(den)
 
 The term max(tau, e / 1024) caps the weight of an extreme pixel, so that P'(i,i) keeps at least 1/1025 of P(i,i) and stays clear of the 16-bit rounding error. At the end of each prime, update or drain pass, with k and sh of that pass,
