@@ -313,7 +313,7 @@ Order of requests that meet
    * - ``RUN`` cleared in mid-pass
      - the pass completes, the pixels already taken by the mean tracker are updated and drained, then the detector is idle
    * - ``RUN`` set in mid-pass of a stop
-     - the stop completes first, then the start begins with its initialization pass
+     - the stop completes first, then the start begins with its initialization pass, also when ``RUN`` is cleared again before the stop ends
    * - core reset during a register transfer
      - ``reg_ack`` is held until the core is out of reset, and the access is then made. A configuration write that was made before the reset is cleared by it. Target words are in the SRAM and survive
    * - register-port reset during a transfer
@@ -334,9 +334,9 @@ Each clock domain has an active-low reset that is asserted asynchronously and re
      - First cycle after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF, ``DITHER`` 0), ``DROPS``, ``RESULTS``, target valid flags, ``FAULT``, the core side of the register crossing
-     - ``pix_tready`` 0, ``res_tvalid`` 0
-     - the reset is released into the core two ``clk`` edges after ``rst_n`` rises. ``pix_tready`` rises at the next edge, and the FIFO drops beats up to the next ``pix_tlast``
+     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF, ``DITHER`` 0), ``DROPS``, ``RESULTS``, target valid flags, ``FAULT``, the core side of the register crossing and the register port's request and ``reg_ack``
+     - ``pix_tready`` 0, ``res_tvalid`` 0, ``reg_ack`` 0
+     - the reset is released into the core two ``clk`` edges after ``rst_n`` rises. ``pix_tready`` rises at the next edge, and the FIFO drops beats up to the next ``pix_tlast``. The register port takes a held request again from the third ``reg_clk`` edge after the core's release
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register-port side of the crossing only; configuration, targets and the detector are unchanged

@@ -86,6 +86,8 @@ module htd #(
   logic                accept;
   logic                smp_avail;
   logic                smp_busy;
+  logic                smp_filling;
+  logic                mean_active;
   logic [16:0]         hn_m;
   logic [6:0]          hn_x;
   logic [15:0]         g_m;
@@ -200,6 +202,7 @@ module htd #(
     .smp_word  (smp_word),
     .smp_data  (smp_data),
     .smp_last  (smp_last),
+    .active    (mean_active),
     .run        (run),
     .cfg_dither (cfg_dither)
   );
@@ -209,6 +212,7 @@ module htd #(
     .rst_n       (core_rst_n),
     .reg_clk     (reg_clk),
     .reg_rst_n   (port_rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
@@ -257,6 +261,9 @@ module htd #(
     );
   end
 
+  // Count a pixel from its launch in the mean tracker until its samples are ready
+  assign smp_busy = smp_filling | mean_active;
+
   htd_arrays u_arrays (
     .clk       (clk),
     .gclk      (arrays_clk),
@@ -269,7 +276,7 @@ module htd #(
     .free      (free),
     .accept    (accept),
     .smp_avail (smp_avail),
-    .smp_busy  (smp_busy),
+    .smp_busy  (smp_filling),
     .hn_m      (hn_m),
     .hn_x      (hn_x),
     .smp_we    (smp_we),

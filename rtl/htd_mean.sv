@@ -16,6 +16,7 @@ module htd_mean (
   output logic [3:0]  smp_word,
   output logic [31:0] smp_data,
   output logic        smp_last,
+  output logic        active,
   input  logic        run,
   input  logic [2:0]  cfg_dither
 );
@@ -104,6 +105,7 @@ module htd_mean (
   end
 
   assign pix_pop = smp_last;
+  assign active  = busy;
 
   // Gate the datapath to the three pipeline stages
   // The means rotate once per gated edge through the ring and the two

@@ -137,6 +137,7 @@ module htd_pass (
   logic [8:0]         pos;
   logic [8:0]         pos_next;
   logic               held;
+  logic               restart;
   logic [8:0]         idle_count;
   logic               can;
   logic               stopping;
@@ -315,7 +316,7 @@ module htd_pass (
     go_kind = INIT;
     if (can) begin
       if (state == IDLE) begin
-        go = cfg_run;
+        go = cfg_run | restart;
       end else if (want_update) begin
         go      = 1'b1;
         go_kind = UPDATE;
@@ -339,6 +340,7 @@ module htd_pass (
       kind       <= INIT;
       pos        <= LAST;
       held       <= 1'b0;
+      restart    <= 1'b0;
       idle_count <= 9'd0;
       count_ud   <= 3'd0;
       k_cur      <= 4'd6;
@@ -360,6 +362,11 @@ module htd_pass (
       end else if (state == STOP && can && !held && !smp_avail && !smp_busy && !go) begin
         state <= IDLE;
       end
+
+      // Keep a start written during a stop
+      // RUN can be set and cleared again before the stop ends, and the start
+      // must still run its initialization pass once the stop completes.
+      restart <= (restart | ((state == STOP) & cfg_run)) & (state != IDLE);
 
       // Count the wait for a pixel
       if (go || smp_avail || !held) begin
@@ -389,7 +396,7 @@ module htd_pass (
 
   assign st_running = state != IDLE;
   assign st_busy    = (pos != LAST) | held;
-  assign accept     = state == RUN;
+  assign accept     = (state == RUN) & cfg_run;
   assign run        = accept;
   assign k          = cfg_k;
 

@@ -5,6 +5,7 @@ module htd_regs (
   input  logic         rst_n,
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic         reg_req,
   input  logic         reg_we,
@@ -53,9 +54,12 @@ module htd_regs (
   logic        request;
   logic        ack_seen;
   logic        port_idle;
+  logic        acked;
   logic        answered;
   logic        port_start;
   logic        port_finish;
+  logic        core_reset_n;
+  logic        answer_rst_n;
 
   logic        request_seen;
   logic        acknowledge;
@@ -92,9 +96,9 @@ module htd_regs (
   // Register the host pins
   // The fields are held while the request is up, so the core side can
   // take them at any edge of its own clock.
-  assign port_idle   = ~request & ~ack_seen & ~reg_ack & ~answered;
+  assign port_idle   = ~request & ~ack_seen & ~acked & ~answered;
   assign port_start  = port_idle & host_req;
-  assign port_finish = request & ack_seen & ~reg_ack;
+  assign port_finish = request & ack_seen & ~acked;
 
   always_ff @(posedge reg_clk) begin
     if (~request & ~port_start) begin
@@ -104,26 +108,45 @@ module htd_regs (
     end
   end
 
-  // Raise the request level and answer the host
+  // Bring the core reset to the port clock
+  htd_reset_sync u_core_reset_sync (
+    .clk       (reg_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  assign answer_rst_n = reg_rst_n & core_reset_n;
+
+  // Track the transfer on the port reset
   // A new request waits for the acknowledge level to fall, and is blanked in
-  // the cycle after reg_ack, because the pin register still holds the old
-  // reg_req then. A core reset clears the acknowledge at any time, so the
-  // request and reg_ack flops can disagree at that edge. A request that
-  // falls without reg_ack is raised again with the held fields, and one that
-  // stays up with reg_ack falls at the next edge.
+  // the two cycles after an acknowledge, because the pin register still holds
+  // the old reg_req then. The core reset does not clear this record, so a
+  // transfer whose reg_ack it cut is started again only with a fresh reg_req.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       host_req  <= 1'b0;
-      request   <= 1'b0;
-      reg_ack   <= 1'b0;
+      acked     <= 1'b0;
       answered  <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
       host_req  <= reg_req;
-      request   <= port_start | (request & ~port_finish & ~reg_ack);
-      reg_ack   <= port_finish;
-      answered  <= reg_ack;
+      acked     <= port_finish;
+      answered  <= acked;
       reg_rdata <= (port_finish & ~host_we) ? core_rdata : 32'd0;
+    end
+  end
+
+  // Drop the request and reg_ack at once in a core reset
+  // A request that the reset cuts is raised again with the held fields once
+  // the core is out of reset, and reg_ack stays low until then.
+  always_ff @(posedge reg_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      request <= port_start | (request & ~port_finish);
+      reg_ack <= port_finish;
     end
   end
 
@@ -134,13 +157,9 @@ module htd_regs (
     .q     (request_seen)
   );
 
-  // Clear the acknowledge synchronizer with the core
-  // The core reset, not the port reset, clears it, so that no reg_ack leaves
-  // while the core is in reset and the level is always known to the port.
-  // Its release needs no synchronizing, because acknowledge is then low.
   htd_sync u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (rst_n),
+    .rst_n (core_reset_n),
     .d     (acknowledge),
     .q     (ack_seen)
   );

@@ -49,8 +49,8 @@ reason = "request level from the register port, two flops in the core"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.acknowledge"]
-gated_by = ["u_core_reset.released"]
-reason = "acknowledge level back to the register port, two flops cleared with the core"
+gated_by = ["u_regs.u_core_reset_sync.released"]
+reason = "acknowledge level back to the register port, two flops cleared by the core reset on reg_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,7 +79,7 @@ reason = "register port reset, asserted asynchronously and released through its 
 scheme = "reset"
 from = ["u_core_reset.released"]
 modes = ["func"]
-reason = "core reset clears the acknowledge synchronizer, whose input is low when the reset releases"
+reason = "core reset into the register port, asserted at once and released through its own synchronizer on reg_clk, which clears the acknowledge synchronizer, the request and reg_ack"
 
 [[allow]]
 what = "constant_output"

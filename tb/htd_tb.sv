@@ -837,7 +837,8 @@ module htd_tb;
     if (xfer_first_edge < 0 || rise < 3) begin
       fail($sformatf("%s acknowledged at edge %0d of the transfer, before the crossing can have made it", register_name(xfer_addr), rise));
     end else if (xfer_core_reset) begin
-      if (reg_since_core_rise > 9)
+      // Allow one edge for the core's release and three for the port's own
+      if (reg_since_core_rise > most + 5)
         fail($sformatf("%s acknowledged %0d reg_clk edges after the core reset ended", register_name(xfer_addr), reg_since_core_rise));
     end else if (rise > most) begin
       fail($sformatf("%s acknowledged at edge %0d of the transfer, outside 3 to %0d (a transfer takes 4 to 8 cycles)",
