@@ -106,12 +106,14 @@ puts "global route overflow after the repair: [grid_overflow]"
 # (fill 0.85, three rounds, on the base's tree of this flow, NUM_THREADS=8)
 # it took the bins at 90% or more from 189 to 51, but moved 19,580 cells by
 # up to 82.8 um, and took setup at global route from -0.239 to -1.864 ns and
-# the overflow from 1,048 to 4,080 (runs/grt-spread.rst), so it now starts
-# at 90% and repairs setup after it.
+# the overflow from 1,048 to 4,080. At 90% in two rounds, with setup
+# repaired after it, the base's detailed route had 7,701 markers after 10
+# passes against 1,686 without it (runs/grt-spread.rst), so it is off by
+# default.
 step "Write the database ahead of spreading"
 write_db $flow_dir/5_1_grt_unspread.odb
 source [file join [file dirname [info script]] spread.tcl]
-set spread_fill [setting SPREAD_FILL 0.90]
+set spread_fill [setting SPREAD_FILL 1]
 step "Spread the full bins"
 if {$spread_fill < 1.0} {
   global_route -start_incremental

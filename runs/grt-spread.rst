@@ -119,4 +119,15 @@ Markers after each pass, as far as the routes came before this record was writte
    strip, spread:         96,111  70,129  66,635
    strip, before the slew repair (ed17717):  79,457  51,835  49,510
 
-The spread routes run 9 to 84% above the unspread ones in these early passes, as their larger overflow predicts. Their passes took about 28 minutes each on this machine with both routes side by side. Neither had reached the tail, where the spread should help, so the step is not yet shown to shorten the route. If the tail does not come sooner, the default goes back to ``SPREAD_FILL=1``.
+The spread routes run 9 to 84% above the unspread ones in these early passes, as their larger overflow predicts. Their passes took about 28 minutes each on this machine with both routes side by side.
+
+Both routes went on until the machine's session ended, and the route logs in the build cache give the later passes:
+
+.. code-block:: text
+
+   pass                   6       7       8       9      10
+   base, spread:      11,286  10,097   9,001   8,481   7,701
+   base, f723cc6:      4,847   3,353   2,624   2,201   1,686
+   strip, spread:     36,771  25,878  21,773  19,649   (7 passes)
+
+The spread base route is 4.6 times the unspread one after 10 passes and comes down by about 8% a pass, where the unspread route came down by a quarter. The spread strip route stands at 19,649 after 7 passes, against 2,332 after 11 for its unspread route. So the tail did not come sooner, and the stage's default is ``SPREAD_FILL=1`` again (spreading off). The step stays in the stage as a setting. Neither spread route was taken further.
