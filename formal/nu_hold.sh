@@ -30,7 +30,7 @@ for property in $properties; do
   case $property in
     source) define="-D NU_SOURCE"; engine="pdr -v" ;;
     reload) define=""; engine="scorr; reach -v -r -B 2000000 -F 100000 -T 3000" ;;
-    w_reload) define="-D W_RELOAD"; engine="scorr; reach -v -r -B 2000000 -F 100000 -T 3000" ;;
+    w_reload) define="-D W_RELOAD"; engine="scorr; reach -v -r -B 10000000 -F 100000 -T 3000" ;;
     *) fail "unknown property $property" ;;
   esac
 
