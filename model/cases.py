@@ -34,6 +34,7 @@ class Case:
         self.transfers = 0
         self.pixels = 0
         self.notes = []
+        self.extra = {}
 
     # Script lines
 
@@ -197,6 +198,8 @@ class Case:
             put("segments.txt", TEXT_HEADER, ["%d %d %s" % tuple(s) for s in self.segments])
         elif os.path.exists(os.path.join(folder, "segments.txt")):
             os.remove(os.path.join(folder, "segments.txt"))
+        for name, rows in self.extra.items():
+            put(name, TEXT_HEADER, rows)
         return folder
 
 
@@ -936,8 +939,121 @@ def limits():
                          ", ".join("Q(%d,%d) = %d" % (i, i, value) for i, value in watch.diagonal), watch.total))
     case.write(CTRL, 0)
     case.read(STATUS)
+
+    # Set RUN in mid-pass of a stop and clear it again before the stop ends
+    case.write(CTRL, 1)
+    count = 56
+    first = len(case.block.results)
+    case.stream(fault_scene(count))
+    trigger = first + 44
+    for _ in range(3):
+        case.on_result(trigger, "readm %03x %08x %08x" % (K_REG, 6, 0xF))
+        case.transfers += 1
+    for value in (0, 1, 0):
+        case.on_result(trigger, "write %03x %08x" % (CTRL, value))
+        case.transfers += 1
+
+    # Record the run that the stop ends, before the start clears it
+    pixel = trigger + 1 - case.block.first_result
+    ended = {}
+
+    def record():
+        detector = case.block.detector
+        ended.update(results=case.block.result_count, fault=detector.fault, valid=all(detector.valid))
+
+    case.block.during(pixel, "after_load", CTRL, 0)
+    case.block.during(pixel, "after_load", CTRL, 1)
+    case.block.during(pixel, "after_load", CTRL, 0)
+    case.block.detector.hooks.setdefault((pixel + 2, "end"), []).append(record)
+    case.quiet()
+    taken = len(case.block.results) - first
+    if taken != 48 or ended != dict(results=taken, fault=True, valid=True):
+        raise ModelError("limits: the stop before the restart takes %d pixels (%s)" % (taken, ended))
+    case.read(RESULTS)
+    case.read(CTRL)
+    case.read_matrix([(0, 0), (0, 1), (1, 0), (1, 1)])
+    if case.block.read(STATUS) != (count - taken) << 8:
+        raise ModelError("limits: the restart leaves STATUS at %08x" % case.block.read(STATUS))
+    case.notes.append("RUN set and cleared again in the stop after result %d: %d of %d pixels give results, "
+                      "FAULT and 8 valid targets cleared by the start, %d pixels wait"
+                      % (trigger, taken, count, count - taken))
+    case.write(CTRL, 1)
+    case.quiet()
+    case.read(RESULTS)
     case.end()
+    case.extra["stop_race.txt"] = stop_race(case)
     return case
+
+
+RACE_LEAD = 3
+RACE_NEXT = 3
+
+
+def stop_race(case):
+    """Both legal orders of a stop on an idle detector that meets the last beat of a pixel.
+
+    The bench resets the core and sends the sync beat once. Each trial then starts the detector,
+    sends the lead pixels and lets the detector drain, writes RUN = 0 as the race pixel completes,
+    and starts again on the next pixels. Either the stop processes the race pixel or the pixel
+    waits for the start.
+    """
+    rng = np.random.default_rng(1515)
+    targets = make_targets(rng)
+    writes = [(K_REG, 6), (DITHER, 0), (RX_THRESHOLD, 0x0300)]
+    writes += [(TARGET_THRESHOLD + q, 0x0100) for q in range(TARGETS)]
+    writes += [(TARGET_BASE + 32 * q + b, targets[q][b] & 0xFFFF) for q in range(TARGETS) for b in range(BANDS)]
+    scene = Scene(rng, 21000, 6, factors=(12,), swing=3000)
+    lead = good_pixels(scene, RACE_LEAD)
+    race = good_pixels(scene, 1)[0]
+    scene.level = scene.level + 700 * smooth_spectrum(rng)
+    after = good_pixels(scene, RACE_NEXT)
+
+    def trial(order):
+        block = Block()
+        for address, data in writes:
+            block.write(address, data)
+        block.write(CTRL, 1)
+        block.beat(1, 0)
+        for pixel in lead:
+            for last, data in pixel_beats(pixel):
+                block.beat(last, data)
+        block.quiet()
+        for last, data in pixel_beats(race):
+            block.beat(last, data)
+        if order == "taken":
+            block.step()
+        elif order == "carried":
+            samples = block.mean.sample(block.pending.pop(0), block.k, block.dither)
+        block.write(CTRL, 0)
+        block.write(CTRL, 1)
+        if order == "carried":
+            block.detector.run_pass("prime", block.k, samples, block.thresholds, block.emit)
+        for pixel in after:
+            for last, data in pixel_beats(pixel):
+                block.beat(last, data)
+        block.quiet()
+        return block.results, block.read(STATUS)
+
+    # Both legal orders, and a race pixel carried into the start half processed
+    taken, taken_status = trial("taken")
+    kept, kept_status = trial("kept")
+    carried, _ = trial("carried")
+    count = RACE_LEAD + 1 + RACE_NEXT
+    if len(taken) != count or len(kept) != count or carried in (taken, kept):
+        raise ModelError("stop race: the orders give %d and %d results" % (len(taken), len(kept)))
+    if (kept[RACE_LEAD + 1] & 0xFFFF) < 1000:
+        raise ModelError("stop race: the first next pixel scores %d against the race pixel" % (kept[RACE_LEAD + 1] & 0xFFFF))
+    case.notes.append("stop race: rx_score of the first next pixel %d with the race pixel kept, %d with it carried"
+                      % (kept[RACE_LEAD + 1] & 0xFFFF, carried[RACE_LEAD + 1] & 0xFFFF))
+
+    rows = ["write %03x %08x" % (address, data) for address, data in writes]
+    rows.append("beat sync %09x" % (1 << 32))
+    for group, pixels in (("lead", lead), ("race", [race]), ("next", after)):
+        rows += ["beat %s %09x" % (group, (last << 32) | data) for pixel in pixels for last, data in pixel_beats(pixel)]
+    rows += ["result taken %016x" % value for value in taken]
+    rows += ["result kept %016x" % value for value in kept]
+    rows += ["status taken %08x" % taken_status, "status kept %08x" % kept_status]
+    return rows
 
 
 def anomalies():

@@ -536,6 +536,7 @@ class Block:
         self.run = 0
         self.running = False
         self.stopping = False
+        self.restart = False
         self.k = 6
         self.dither = 0
         self.rx_threshold = 0xFFFF
@@ -613,13 +614,22 @@ class Block:
         self.stopping = False
         check(len(self.pending) <= FIFO_PIXELS, "more pixels wait after the stop than the FIFO holds")
 
+        # Run a start that was written during the stop, and stop it again if RUN fell since
+        if self.restart:
+            self.restart = False
+            self.start()
+            if not self.run:
+                self.stop()
+
     # Register port
 
     def write(self, address, data):
         data &= 0xFFFFFFFF
         if address == CTRL:
             run = data & 1
-            if run and not self.run:
+            if self.stopping:
+                self.restart |= bool(run and not self.run)
+            elif run and not self.run:
                 self.start()
             elif not run and self.run:
                 self.stop()

@@ -181,6 +181,25 @@ module htd_tb;
   int own_offer = 0;
   int own_error_plan = 0;
   int own_stop = 1 << 30;
+  longint own_take_cycle = 0;
+
+  // Stop race: beats and both legal result orders from stop_race.txt
+  localparam int RACE_LEAD = 3;
+  localparam int RACE_NEXT = 3;
+  localparam int RACE_RESULTS = RACE_LEAD + 1 + RACE_NEXT;
+  localparam int RACE_BEATS = 16 * RACE_RESULTS;
+  bit own_listed = 1'b0;
+  logic [32:0] race_word [1 + RACE_BEATS];
+  logic [9:0] race_address [512];
+  logic [31:0] race_data [512];
+  int race_writes = 0;
+  logic [63:0] race_taken [RACE_RESULTS];
+  logic [63:0] race_kept [RACE_RESULTS];
+  logic [31:0] race_status_taken = 32'h0;
+  logic [31:0] race_status_kept = 32'h0;
+  bit own_results = 1'b0;
+  logic [63:0] own_result [RACE_RESULTS];
+  int own_received = 0;
 
   // Framing as the interface document defines it, for the beats that crossed the port
   int frame_beat = 0;
@@ -199,6 +218,7 @@ module htd_tb;
   bit core_reset_seen = 1'b0;
   int core_since_rise = 1000;
   longint core_resets = 0;
+  bit ack_in_reset = 1'b0;
 
   // Results
   int received = 0;
@@ -235,7 +255,7 @@ module htd_tb;
   logic [31:0] xfer_rdata = 32'h0;
   longint xfer_first_edge = -1;
   bit xfer_core_reset = 1'b0;
-  realtime xfer_ack_rise_time = 0;
+  realtime xfer_ack_time = 0;
   longint xfer_raise_cycle = 0;
   longint xfer_ack_cycle = 0;
   int xfer_count = 0;
@@ -620,6 +640,11 @@ module htd_tb;
       if (core_since_rise == 4 && !pix_tready)
         fail("pix_tready did not rise at the third edge after rst_n rose");
 
+      // A core reset holds reg_ack low, so no transfer can end inside it
+      if (!rst_n && reg_ack === 1'b1 && !ack_in_reset)
+        fail("reg_ack is high while rst_n is low");
+      ack_in_reset = !rst_n && reg_ack === 1'b1;
+
       // Dropping after a reset or a missing pix_tlast
       if (!in_window && frame_dropping && !pix_tready && (frame_after_reset || cycle - frame_error_cycle > 3))
         fail("pix_tready is low while beats are dropped");
@@ -654,9 +679,10 @@ module htd_tb;
     if (taken && core_reset_seen) begin
       if (in_window)
         fail("a pixel beat was taken during a core reset");
-      if (stream_own)
+      if (stream_own) begin
         own_sent++;
-      else
+        own_take_cycle = cycle;
+      end else
         beats_sent = offer_index + 1;
       matrix_epoch++;
       last_progress = cycle;
@@ -753,6 +779,14 @@ module htd_tb;
       fail($sformatf("result %0d clears the fault bit without a start", received - 1));
     fault_seen = value[29];
 
+    // Results of the bench's own trials are judged by the trial
+    if (own_results) begin
+      if (own_received < RACE_RESULTS)
+        own_result[own_received] = value;
+      own_received++;
+      return;
+    end
+
     // Expected values
     if (cur_seg >= seg_count || cur_seg_recv >= seg_len[cur_seg]) begin
       fail($sformatf("result %0d arrived beyond the expected ones: %016h (%s)", received - 1, value, field_text(value)));
@@ -801,6 +835,9 @@ module htd_tb;
           fail("reg_ack is high for more than one cycle");
         if (core_low_previous_edge)
           fail("reg_ack rose while rst_n was low: the acknowledge must wait until the core is out of reset");
+        if (!rst_n)
+          fail($sformatf("reg_ack of %s is sampled high while rst_n is low, so the host ends a transfer that the core cannot make",
+                         register_name(xfer_addr)));
         if (!xfer_pending) begin
           fail("reg_ack without a request");
         end else begin
@@ -808,7 +845,7 @@ module htd_tb;
           if (xfer_we && data != 32'h0)
             fail($sformatf("reg_rdata is %08h in the acknowledge of a write", data));
           xfer_rdata = data;
-          xfer_ack_rise_time = previous_reg_edge_time;
+          xfer_ack_time = $realtime;
           xfer_ack_cycle = cycle;
           xfer_pending = 1'b0;
           xfer_done = 1'b1;
@@ -875,6 +912,8 @@ module htd_tb;
     int pixel = index / 16;
     int word = index % 16;
     logic last = (word == 15);
+    if (own_listed)
+      return race_word[index == 0 ? 0 : 1 + (index - 1) % RACE_BEATS];
     if (own_error_plan > 0 && pixel == own_error_plan + 1 && word == 5)
       last = 1'b1;
     if (own_error_plan > 0 && pixel == own_error_plan + 3 && word == 15)
@@ -1414,6 +1453,15 @@ module htd_tb;
         core_reset_in_write(offset, TARGET + 10'd255, random32(), 1'b0);
       $display("resets: core reset at %0d offsets of a write, twice, checked", span + 1);
 
+      // Core reset against the acknowledge, one clk cycle at a time
+      for (int offset = 0; offset <= span; offset++)
+        core_reset_in_write(offset, RX_THRESHOLD, 32'h1000 + 32'(random32() & 32'hFFF), 1'b1);
+      for (int offset = 0; offset <= span; offset++)
+        core_reset_in_write(offset, TARGET_THRESHOLD + 10'd5, 32'h2000 + 32'(random32() & 32'hFFF), 1'b1);
+      for (int offset = 0; offset <= span; offset++)
+        core_reset_in_read(offset, RX_THRESHOLD, 32'h3000 + 32'(random32() & 32'hFFF));
+      $display("resets: core reset at %0d offsets of RX_THRESHOLD and TARGET_THRESHOLD[5] writes and an RX_THRESHOLD read checked", span + 1);
+
       for (int offset = 0; offset <= span; offset++)
         reg_reset_in_write(offset, RX_THRESHOLD, {16'h0, random32() >> 16});
       for (int offset = 0; offset <= span; offset++)
@@ -1457,15 +1505,26 @@ module htd_tb;
     own_error_plan = 0;
   endtask
 
-  task automatic core_reset_in_write(int offset, logic [9:0] address, logic [31:0] data, bit cleared);
-    logic [31:0] value;
-    bit acked;
+  function automatic logic [31:0] reset_value(logic [9:0] address);
+    if (address == K)
+      return 32'd6;
+    if (address == RX_THRESHOLD || (address >= TARGET_THRESHOLD && address < TARGET_THRESHOLD + 8))
+      return 32'hFFFF;
+    return 32'h0;
+  endfunction
+
+  // Transfer with rst_n falling offset clk cycles after reg_req rose
+  task automatic transfer_with_core_reset(int offset, bit we, logic [9:0] address, logic [31:0] data,
+                                          output logic [31:0] value, output bit acked, output string timeline,
+                                          output bit reset_first);
     realtime fell = 0;
     longint raised = 0;
     longint reset_cycle = 0;
-    string timeline;
+    string kind = "write";
+    if (!we)
+      kind = "read";
     fork
-      reg_access(1'b1, address, data, value, acked);
+      reg_access(we, address, data, value, acked);
       begin
         wait (xfer_pending);
         raised = cycle;
@@ -1476,14 +1535,40 @@ module htd_tb;
         hold_core_reset(4, -1);
       end
     join
-    timeline = $sformatf("core reset at offset %0d (write raised at cycle %0d, rst_n low from cycle %0d for 4 cycles, acknowledge at cycle %0d)",
-                         offset, raised, reset_cycle, xfer_ack_cycle);
+    timeline = $sformatf("core reset at offset %0d (%s raised at cycle %0d, rst_n low from cycle %0d for 4 cycles, reg_ack sampled at cycle %0d)",
+                         offset, kind, raised, reset_cycle, xfer_ack_cycle);
     if (!acked)
-      fail($sformatf("%s: the write of %s was never acknowledged", timeline, register_name(address)));
-    if (cleared && xfer_ack_rise_time < fell)
-      read_check(address, 32'd6, 32'hFFFF_FFFF, {"write acknowledged before the reset, ", timeline});
+      fail($sformatf("%s: the %s of %s was never acknowledged", timeline, kind, register_name(address)));
+
+    // The host's sampling of reg_ack decides, not the rise of reg_ack
+    reset_first = !(xfer_ack_time < fell);
+  endtask
+
+  task automatic core_reset_in_write(int offset, logic [9:0] address, logic [31:0] data, bit cleared);
+    logic [31:0] value;
+    bit acked;
+    bit reset_first;
+    string timeline;
+    transfer_with_core_reset(offset, 1'b1, address, data, value, acked, timeline, reset_first);
+    if (cleared && !reset_first)
+      read_check(address, reset_value(address), 32'hFFFF_FFFF, {"write acknowledged before the reset, ", timeline});
     else
-      read_check(address, data, 32'hFFFF_FFFF, {"write held across the reset, ", timeline});
+      read_check(address, data, 32'hFFFF_FFFF, {"write acknowledged after the reset, ", timeline});
+  endtask
+
+  task automatic core_reset_in_read(int offset, logic [9:0] address, logic [31:0] data);
+    logic [31:0] value;
+    bit acked;
+    bit reset_first;
+    string timeline;
+    write_checked(address, data, $sformatf("setup of a read cut at offset %0d", offset));
+    transfer_with_core_reset(offset, 1'b0, address, 32'h0, value, acked, timeline, reset_first);
+    if (!acked)
+      return;
+    if (reset_first && value != reset_value(address))
+      fail($sformatf("%s: %s reads %08h, expected %08h, its value after the reset", timeline, register_name(address), value, reset_value(address)));
+    if (!reset_first && value != data)
+      fail($sformatf("%s: %s reads %08h, expected %08h, the value written before the reset", timeline, register_name(address), value, data));
   endtask
 
   task automatic reg_reset_in_write(int offset, logic [9:0] address, logic [31:0] data);
@@ -1544,6 +1629,205 @@ module htd_tb;
     note_write(address, 32'd6);
   endtask
 
+  // Stop race on an idle detector
+  function automatic bit read_stop_race();
+    int fd = $fopen({case_dir, "/stop_race.txt"}, "r");
+    string line;
+    int beats = 0;
+    int taken = 0;
+    int kept = 0;
+    bit ok = 1'b1;
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s/stop_race.txt", case_dir));
+      return 1'b0;
+    end
+    race_writes = 0;
+    while ($fgets(line, fd) > 0) begin
+      string words [8];
+      logic [67:0] value;
+      logic [31:0] address;
+      if (is_comment(line))
+        continue;
+      if (split_words(line, words) != 3) begin
+        ok = 1'b0;
+      end else if (words[0] == "write" && race_writes < 512 && parse_hex(words[1], address) && parse_hex(words[2], race_data[race_writes])) begin
+        race_address[race_writes] = address[9:0];
+        race_writes++;
+      end else if (words[0] == "beat" && beats <= RACE_BEATS && $sscanf(words[2], "%h", value) == 1) begin
+        race_word[beats] = value[32:0];
+        beats++;
+      end else if (words[0] == "result" && words[1] == "taken" && taken < RACE_RESULTS && $sscanf(words[2], "%h", value) == 1) begin
+        race_taken[taken] = value[63:0];
+        taken++;
+      end else if (words[0] == "result" && words[1] == "kept" && kept < RACE_RESULTS && $sscanf(words[2], "%h", value) == 1) begin
+        race_kept[kept] = value[63:0];
+        kept++;
+      end else if (words[0] == "status" && words[1] == "taken") begin
+        ok &= parse_hex(words[2], race_status_taken);
+      end else if (words[0] == "status" && words[1] == "kept") begin
+        ok &= parse_hex(words[2], race_status_kept);
+      end else begin
+        ok = 1'b0;
+      end
+      if (!ok) begin
+        fail($sformatf("stop_race.txt line cannot be read: %s", line));
+        break;
+      end
+    end
+    $fclose(fd);
+    if (ok && (beats != 1 + RACE_BEATS || taken != RACE_RESULTS || kept != RACE_RESULTS)) begin
+      fail($sformatf("stop_race.txt has %0d beats and %0d and %0d results", beats, taken, kept));
+      ok = 1'b0;
+    end
+    return ok;
+  endfunction
+
+  task automatic stop_race_checks();
+    realtime first_edge;
+    realtime period;
+    int accepted [2];
+    if (!read_stop_race())
+      return;
+    $display("stop race: own checks begin at cycle %0d", cycle);
+
+    // Empty the FIFO with a core reset, then load the configuration and the targets
+    @(negedge clk);
+    assert_core_reset();
+    stream_own = 1'b1;
+    own_listed = 1'b1;
+    own_sent = 0;
+    own_offer = 0;
+    own_stop = 0;
+    valid_p = 256;
+    tready_p = 256;
+    hold_core_reset(4, -1);
+    for (int w = 0; w < race_writes; w++)
+      write_checked(race_address[w], race_data[w], "stop race setup");
+    own_stop = 1;
+    while (own_sent < 1)
+      @(posedge clk);
+
+    // Clock phase, for the plan of each race
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    period = $realtime - first_edge;
+
+    accepted = '{0, 0};
+    own_results = 1'b1;
+    for (int offset = 6; offset <= 14; offset++)
+      stop_race_trial(offset, first_edge, period, accepted);
+
+    // A pixel completed after the acknowledge of RUN = 0 must wait for the start
+    stop_race_trial(32, first_edge, period, accepted);
+    own_results = 1'b0;
+    own_listed = 1'b0;
+    stream_own = 1'b0;
+    $display("stop race: %0d trials with the race pixel processed by the stop, %0d with it kept for the start",
+             accepted[0], accepted[1]);
+  endtask
+
+  function automatic realtime clk_edge_distance(realtime moment, realtime first_edge, realtime period);
+    realtime earlier = first_edge + $floor((moment - first_edge) / period) * period;
+    return (moment - earlier < earlier + period - moment) ? moment - earlier : earlier + period - moment;
+  endfunction
+
+  task automatic stop_race_trial(int offset, realtime first_edge, realtime period, ref int accepted [2]);
+    int base = own_sent;
+    longint start;
+    realtime picked;
+    realtime raised;
+    int edges;
+    logic [31:0] value;
+    bit acked;
+    bit taken = 1'b1;
+    bit kept = 1'b1;
+    int after_ack;
+    int measured;
+    string order;
+
+    // Start from the initial state and let the lead pixels drain
+    own_received = 0;
+    write_checked(CTRL, 32'h0, "stop race");
+    write_checked(CTRL, 32'h1, "stop race");
+    own_stop = base + 16 * RACE_LEAD;
+    start = cycle;
+    while (own_received < RACE_LEAD && cycle - start < 4000)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    read_check(STATUS, 32'h1, 32'h0000_3F03, $sformatf("stop race at offset %0d, idle after the lead pixels", offset));
+
+    // Pick a reg_clk edge that, like the one four cycles on, lies clear of every clk edge
+    do begin
+      @(negedge reg_clk);
+      picked = $realtime;
+      raised = picked + 4.0 * reg_period;
+      edges = int'($floor((raised - first_edge) / period)) - int'($floor((picked - first_edge) / period));
+    end while (clk_edge_distance(picked, first_edge, period) < 1.0 || clk_edge_distance(raised, first_edge, period) < 1.0);
+
+    // Raise reg_req for RUN = 0 and time the race pixel so that its beat 15 is taken offset cycles later
+    fork
+      begin
+        repeat (4) @(negedge reg_clk);
+        reg_access(1'b1, CTRL, 32'h0, value, acked, 1'b1);
+      end
+      begin
+        repeat (edges + offset - 16) @(posedge clk);
+        own_stop = base + 16 * (RACE_LEAD + 1);
+      end
+    join
+    while (own_sent < base + 16 * (RACE_LEAD + 1))
+      @(posedge clk);
+    if (!acked)
+      fail($sformatf("stop race at offset %0d: the write of CTRL = 0 was never acknowledged", offset));
+    measured = int'(own_take_cycle - xfer_raise_cycle);
+    after_ack = int'(own_take_cycle - xfer_ack_cycle);
+    if (measured != offset)
+      fail($sformatf("stop race: beat 15 of the race pixel was taken %0d cycles after reg_req rose instead of %0d", measured, offset));
+
+    // Start again on the next pixels
+    repeat (1500) @(posedge clk);
+    write_checked(CTRL, 32'h1, "stop race");
+    own_stop = base + RACE_BEATS;
+    start = cycle;
+    while (own_received < RACE_RESULTS && cycle - start < 6000)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+
+    // Either legal order, never a mix
+    for (int r = 0; r < RACE_RESULTS; r++) begin
+      taken &= (own_received == RACE_RESULTS && own_result[r] == race_taken[r]);
+      kept &= (own_received == RACE_RESULTS && own_result[r] == race_kept[r]);
+    end
+    if (taken && after_ack > 0) begin
+      order = "the stop processed a pixel completed after reg_ack";
+      fail($sformatf("stop race at offset %0d: the race pixel completed %0d cycles after reg_ack of RUN = 0 was sampled and still gave a result before the start",
+                     offset, after_ack));
+    end else if (taken) begin
+      order = "the stop processed the race pixel";
+      accepted[0]++;
+      read_check(RESULTS, RACE_NEXT, 32'hFFFF_FFFF, $sformatf("stop race at offset %0d, %s", offset, order));
+      read_check(STATUS, race_status_taken, 32'h00FF_3F07, $sformatf("stop race at offset %0d, %s", offset, order));
+    end else if (kept) begin
+      order = "the race pixel waited for the start";
+      accepted[1]++;
+      read_check(RESULTS, RACE_NEXT + 1, 32'hFFFF_FFFF, $sformatf("stop race at offset %0d, %s", offset, order));
+      read_check(STATUS, race_status_kept, 32'h00FF_3F07, $sformatf("stop race at offset %0d, %s", offset, order));
+    end else begin
+      order = "neither legal order";
+      fail($sformatf("stop race at offset %0d: %0d results match neither the race pixel processed by the stop nor kept for the start",
+                     offset, own_received));
+      for (int r = 0; r < RACE_RESULTS && r < own_received; r++) begin
+        if (own_result[r] == race_taken[r] && own_result[r] == race_kept[r])
+          continue;
+        $display("  result %0d  got   %s", r, field_text(own_result[r]));
+        $display("            taken %s", field_text(race_taken[r]));
+        $display("            kept  %s", field_text(race_kept[r]));
+      end
+    end
+    $display("stop race: beat 15 taken %0d cycles after reg_req rose, %0d results, %s", measured, own_received, order);
+  endtask
+
   // Main sequence
   initial begin
     int core_length;
@@ -1596,6 +1880,8 @@ module htd_tb;
       workload_figures();
     if (run_name == "resets")
       reset_checks();
+    if (run_name == "limits")
+      stop_race_checks();
 
     if (errors > 0) begin
       finish_fail();
