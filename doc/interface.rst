@@ -334,8 +334,8 @@ Each clock domain has an active-low reset that is asserted asynchronously and re
      - First cycle after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF, ``DITHER`` 0), ``DROPS``, ``RESULTS``, target valid flags, ``FAULT``, the core side of the register crossing and the register port's request and ``reg_ack``
-     - ``pix_tready`` 0, ``res_tvalid`` 0, ``reg_ack`` 0
+     - the FIFO pointers and drop state, the mean tracker, pass control, detect, configuration registers (``RUN`` 0, k 6, thresholds 0xFFFF, ``DITHER`` 0), ``DROPS``, ``RESULTS``, target valid flags, ``FAULT``, the core side of the register crossing and the register port's request, ``reg_ack`` and ``reg_rdata``
+     - ``pix_tready`` 0, ``res_tvalid`` 0, ``reg_ack`` 0, ``reg_rdata`` 0
      - the reset is released into the core two ``clk`` edges after ``rst_n`` rises. ``pix_tready`` rises at the next edge, and the FIFO drops beats up to the next ``pix_tlast``. The register port takes a held request again from the third ``reg_clk`` edge after the core's release
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles

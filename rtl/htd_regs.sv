@@ -125,28 +125,28 @@ module htd_regs (
   // transfer whose reg_ack it cut is started again only with a fresh reg_req.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      host_req  <= 1'b0;
-      acked     <= 1'b0;
-      answered  <= 1'b0;
-      reg_rdata <= 32'd0;
+      host_req <= 1'b0;
+      acked    <= 1'b0;
+      answered <= 1'b0;
     end else begin
-      host_req  <= reg_req;
-      acked     <= port_finish;
-      answered  <= acked;
-      reg_rdata <= (port_finish & ~host_we) ? core_rdata : 32'd0;
+      host_req <= reg_req;
+      acked    <= port_finish;
+      answered <= acked;
     end
   end
 
-  // Drop the request and reg_ack at once in a core reset
+  // Drop the request and the answer at once in a core reset
   // A request that the reset cuts is raised again with the held fields once
-  // the core is out of reset, and reg_ack stays low until then.
+  // the core is out of reset, and reg_ack and reg_rdata stay low until then.
   always_ff @(posedge reg_clk or negedge answer_rst_n) begin
     if (!answer_rst_n) begin
-      request <= 1'b0;
-      reg_ack <= 1'b0;
+      request   <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
     end else begin
-      request <= port_start | (request & ~port_finish);
-      reg_ack <= port_finish;
+      request   <= port_start | (request & ~port_finish);
+      reg_ack   <= port_finish;
+      reg_rdata <= (port_finish & ~host_we) ? core_rdata : 32'd0;
     end
   end
 
