@@ -503,6 +503,10 @@ for {set round 1} {$round <= 4} {incr round} {
         lappend names [$buffer getName]
       }
       set chain($name) [lrange $chain($name) 0 end+$extra]
+
+      # Estimate again first, since buffers added earlier in the round left
+      # nets marked for a new estimate and remove_buffers stops on them (EST-0104)
+      estimate_parasitics -placement
       remove_buffers {*}$names
     } else {
       continue
