@@ -145,7 +145,7 @@ Each clock has an active-low reset that is asserted asynchronously and released 
    * - core
      - ``rst_n``
      - 4 ``clk`` cycles
-     - ``pix_tready`` 0, ``res_tvalid`` 0
+     - ``pix_tready`` 0, ``res_tvalid`` 0, ``reg_ack`` 0, ``reg_rdata`` 0
    * - register port
      - ``reg_rst_n``
      - 4 ``reg_clk`` cycles

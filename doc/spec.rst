@@ -235,7 +235,7 @@ Clocks and resets
      - 50 ns, asynchronous
      - 40 ns
 
-The modes are ``func`` and ``shift``. Each domain has its own reset synchronizer. The only crossings are the register request and acknowledge, which are four-phase levels through two-flop synchronizers, and the request's address and data, which are held stable while the request level is up.
+The modes are ``func`` and ``shift``. Each domain has its own reset synchronizer, and the core reset also reaches the register port through a synchronizer on ``reg_clk``, which clears the port's request, ``reg_ack`` and ``reg_rdata`` and the acknowledge synchronizer. The only other crossings are the register request and acknowledge, which are four-phase levels through two-flop synchronizers, and the request's address and data, which are held stable while the request level is up.
 
 Clock gates stop each lane and the arrays between passes, the mean tracker between pixels, and the configuration registers between writes. Scan replaces every flop outside the SRAMs, in eight chains: chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``.
 
