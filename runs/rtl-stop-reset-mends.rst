@@ -72,3 +72,41 @@ Checks of the change
      - ``make utilization`` at 23fbd92; ``make synth`` at 38fe4b2 in a scratch build
 
 The model's own checks (``make model``) were not run again, since the model's arithmetic and pass timing did not change.
+
+Layout of this RTL
+------------------
+
+The flow was run again from synthesis on c0a6b0e (``make place NUM_THREADS=8``, then ``make grt`` for the base with 8 threads and for the strip revision with 7, side by side). A first run on 23fbd92 was stopped in its global route stage when c0a6b0e changed ``reg_rdata``'s reset. The strip revision's tree stage stopped in its balance with EST-0104, which the clock tree stage's new estimate ahead of ``remove_buffers`` mends (2b913ad); the base's tree stage, which ran before that change, ended normally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Base, RTL before the mends
+     - Strip revision
+     - Strip revision, RTL before the mends
+   * - densest tile at global placement
+     - 59.3%
+     - 59.9% (83a4ca1)
+     - 62.2%, 51 of 234 tiles over 60%
+     - 61.8%, 68 tiles over (acc2cb7)
+   * - setup at placement, slow corner
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
+   * - setup at global route after the tree, before and after its repair
+     - -1.591 and -0.703 ns
+     - -2.218 (51af4f4) and -1.072 ns (f723cc6)
+     - -2.485 and -0.599 ns
+     - -1.089 ns after the repair (f723cc6)
+   * - after the slew repair: setup, pins over slew, overflow
+     - -0.547 ns, 474, 531
+     - -0.239 ns, 547, 1,048 (f723cc6)
+     - -0.731 ns, 496, 708
+     - -1.295 ns, 460, 649 (f723cc6)
+
+The scan-inserted netlist of this RTL has 126,684 cells and 885,958.5 um2, against 128,066 (08df977) and 892,410 um2 (b966887) before.
+
+The base's detailed route started at 17:08 (``make route NUM_THREADS=8 ROUTE_SNAPSHOTS=1``) and the strip revision's at 17:48 (``REVISION=htd_b NUM_THREADS=7``), side by side. The base's route had 78,158 and 51,461 markers after its first two passes, against 81,460 and 52,946 for the route of f723cc6's stage.

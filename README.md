@@ -16,7 +16,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 The scan-inserted cell area of this RTL is 885,958.5 um2 in 126,684 cells, 0.686% under the frozen 892,079 um2, so the outline stays. The three mends have their bench tests, and the bench, coverage, mutants, four-state and hold proof pass on this RTL. Crossings, equiv and rtl pass on its placed database, and so do the floorplan, density and utilization checks. The whole sign-off run needs its final layout (`runs/rtl-stop-reset-mends.rst`).
 
-The flow is being run again on this RTL from synthesis, with the stage settings of this commit. At this commit its placement is done on the base (placed setup met, 0.000 ns worst slack at the slow corner on placement estimates, densest global placement tile 59.3%), and no layout of this RTL has been routed yet.
+The flow is being run again on this RTL from synthesis, with the stage settings of this commit. Placement met setup on both outlines (0.000 ns at the slow corner on placement estimates), with the densest global placement tile at 59.3% on the base and 62.2% on the strip revision. The global route stage ends with setup at -0.547 ns and -0.731 ns, 474 and 496 pins over slew, and an overflow of 531 and 708 (1,048 and 649 on the RTL before the mends). The detailed routes of both revisions have started and no layout of this RTL is routed yet (`runs/rtl-stop-reset-mends.rst`).
 
 The flow, from RTL to the hand-off views, is a set of make stages (see Using it). Synthesis holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid spaces its met4 straps at 135.7 um (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and 0.63 on the strip revision, and stitches the strip revision's chains in the base's order (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics, then antennas, then slews and loads after the diodes (`runs/grt-slew-repair.rst`). Its spreading of full bins (ec87569) is off by default, since both revisions' detailed routes came down more slowly on it (`runs/grt-spread.rst`). The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
@@ -38,8 +38,8 @@ The table's layout rows come from those runs and name them, so they describe the
 | Strip for 48% | | 116.92 um, 5.3% of the width | `make utilization` |
 | Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order, and the six SRAMs in place, on the final layouts of the base's route and the strip route | `make utilization REVISION=htd_b`; `scripts/pin_compare.py` on both `6_final.odb` (base route flow a5e32c1/8a6937f, strip route ed17717) |
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
-| Density at global placement | no tile above 60% | base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
-| Global-route overflow | none | base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`); with the spread of full bins after it, 2,112 and 2,618 (ec87569, `runs/grt-spread.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
+| Density at global placement | no tile above 60% | this RTL (c0a6b0e): 59.3% on the base, 62.2% on the strip revision with 51 of 234 tiles over 60% (open); before the mends, base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
+| Global-route overflow | none | this RTL (c0a6b0e, `runs/rtl-stop-reset-mends.rst`): 531 on the base, 708 on the strip revision, after the global route stage; before the mends, base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`); with the spread of full bins after it, 2,112 and 2,618 (ec87569, `runs/grt-spread.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow, the same on the 12th pass's layout (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
 | Clock slew and port skew | 150 ps at typical, 0.5 ns | route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
 | SRAM address pins | driven at the pin, misses listed with their slew | clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | `make sram-pins-final`, 1dc272b |
@@ -69,10 +69,10 @@ Closed: the first full pass and its clean `make signoff` run, the specification 
 Open (the items with a key are listed in `signoff/pending`):
 
 - No layout of this commit's RTL has been routed, so none has been signed off. The layout rows of the table are of the RTL before 6c2aff7.
-- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On this RTL the global route stage leaves OVERFLOW_FIGURES. Earlier runs, each with its record, brought the base from 30,262 at the first trial down to 347 before the tree, through the arrays' rotation, the placement settings, the tables' padding and the strap pitch. The base's route nevertheless converged once, and so did the strip revision's after the pin swap.
+- Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On this RTL the global route stage leaves 531 on the base and 708 on the strip revision. Earlier runs, each with its record, brought the base from 30,262 at the first trial down to 347 before the tree, through the arrays' rotation, the placement settings, the tables' padding and the strap pitch. The base's route nevertheless converged once, and so did the strip revision's after the pin swap.
 - Sign-off of the base (`htd:*`): on the ECO layout of the RTL before 6c2aff7 (22 router markers, `runs/eco-stage.rst`), 21 met1 and met2 shorts in the band's west end fail routing and LVS, setup misses by 0.316 ns at 8 endpoints, hold by 0.055 ns at fast on scan data inputs, 505 pins miss the slew limit and 30 nets break an antenna rule. The ECO's route, which keeps the other nets' wires, took 68 passes to reach those 22 markers and did not clear them. Its repairs crowd the same west end.
 - core_clk's skew on that ECO layout is 0.582 ns at the slow corner and its insertion 4.021 ns, over the 0.4 and 4.0 ns budgets. The ECO's clock balance expected 0.352 ns (`runs/clock-balance-route.rst`, `runs/eco-stage.rst`).
-- The strip revision (`htd_b:*`): its routed layout has had no ECO route. On it 175 nets break an antenna rule, setup misses by 0.593 ns and hold by 0.081 ns, 12,110 pins miss the slew limit and 10 clock pins the clock slew limit (`runs/place-strip-chains.rst`). Its density map has 68 tiles over 60%, at most 61.8% (`density_map_b`).
+- The strip revision (`htd_b:*`): its routed layout has had no ECO route. On it 175 nets break an antenna rule, setup misses by 0.593 ns and hold by 0.081 ns, 12,110 pins miss the slew limit and 10 clock pins the clock slew limit (`runs/place-strip-chains.rst`). Its density map has 51 tiles over 60%, at most 62.2%, on this RTL (`density_map_b`).
 - 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - `flow/swap_pins.tcl` has cleared one short, on one route. Its equivalence check has its own test in CI (`make swap-pins-test`), but a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones (`runs/eco-stage.rst`).
 - No view set of the base's current design, and no full `make signoff` or release run of either revision, exists. The pin comparison passed on the final layouts of the base's route and the strip route of the RTL before 6c2aff7 (`runs/pin-compare-final.rpt`).
