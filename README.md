@@ -37,7 +37,7 @@ The table's layout rows come from those runs and name them, so they describe the
 | Outline at 44%, 1.5:1 | die area at most 3,347,800 um2 | core 2,213.52 x 1,476.96 um, die 2,233.76 x 1,498.72 um (3,347,781 um2) | `make floorplan` |
 | Strip for 48% | | 116.92 um, 5.3% of the width | `make utilization` |
 | Strip revision `htd_b` | 48%, die area at most 3,173,400 um2, north, south and west pins unchanged, east pins in order | 47.997%, core 2,096.68 x 1,476.96 um, die 2,116.92 x 1,498.72 um (3,172,670 um2); 134 kept pins identical and 66 east pins in order, and the six SRAMs in place, on the final layouts of the base's route and the strip route | `make utilization REVISION=htd_b`; `scripts/pin_compare.py` on both `6_final.odb` (base route flow a5e32c1/8a6937f, strip route ed17717) |
-| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
+| Core clock, func, slow corner | placed WNS no worse than -0.67 ns | this RTL (c0a6b0e): placed 0.000 ns on both outlines, at global route after the tree -1.591 ns on the base and -2.485 ns on the strip revision, -0.547 and -0.731 ns at the global route stage's end; before the mends: placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | this RTL (c0a6b0e): 59.3% on the base, 62.2% on the strip revision with 51 of 234 tiles over 60% (open); before the mends, base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | this RTL (c0a6b0e, `runs/rtl-stop-reset-mends.rst`): 531 on the base, 708 on the strip revision, after the global route stage; before the mends, base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`); with the spread of full bins after it, 2,112 and 2,618 (ec87569, `runs/grt-spread.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
 | Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout: 0.582 ns skew and 4.021 ns insertion at slow, the same on the 12th pass's layout (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | `scripts/clock_skew.tcl` with the final SPEFs: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
