@@ -109,4 +109,12 @@ The flow was run again from synthesis on c0a6b0e (``make place NUM_THREADS=8``, 
 
 The scan-inserted netlist of this RTL has 126,684 cells and 885,958.5 um2, against 128,066 (08df977) and 892,410 um2 (b966887) before.
 
-The base's detailed route started at 17:08 (``make route NUM_THREADS=8 ROUTE_SNAPSHOTS=1``) and the strip revision's at 17:48 (``REVISION=htd_b NUM_THREADS=7``), side by side. The base's route had 78,158 and 51,461 markers after its first two passes, against 81,460 and 52,946 for the route of f723cc6's stage.
+The base's detailed route started at 17:08 (``make route NUM_THREADS=8 ROUTE_SNAPSHOTS=1``) and the strip revision's at 17:48 (``REVISION=htd_b NUM_THREADS=7``), side by side. Markers after each pass, as far as the routes came before this record was written (both still routing, with a database after each pass in the build cache):
+
+.. code-block:: text
+
+   base:                 78,158  51,461  48,370  16,274  6,404  3,546  2,550  2,238  1,875  1,487  848  641  390  323
+   base, f723cc6 stage:  81,460  52,946  51,789  18,629  8,056  4,847  3,353  2,624  2,201  1,686  583  445  354  278
+   strip revision:       78,753  52,030  49,101  17,875  7,736  5,046
+
+The base's route keeps pace with the route of the same stage on the RTL before the mends, which converged to 3 markers only after many more passes. Passes took about 10 minutes each once the early passes were done, with both routes side by side on 15 threads. No final stage, ECO or sign-off run of this RTL's layout exists yet.

@@ -149,3 +149,7 @@ strip revision: global route stage with full bins spread at 0.90 (two rounds) an
 base: spreading settings compared on one fresh global route each,global route (study outside the flow),ec87569's procedures on the stage's database ahead of the step (NUM_THREADS=4),see record,see record,not read,"1,129 none; 1,249 at 0.95; 1,703 at 0.90; 3,246 at 0.85",not routed,892410,grt-spread.rst
 base: detailed route of the spread global route,detailed route,ec87569 route stage (NUM_THREADS=8),not read,not read,not read,2112,"88,976 ... 14,814 markers after 5 passes; running at the stop",892410,grt-spread.rst
 strip revision: detailed route of the spread global route,detailed route,ec87569 route stage (NUM_THREADS=7),not read,not read,not read,2618,"96,111 ... 66,635 markers after 3 passes; running at the stop",892410,grt-spread.rst
+base: flow of the RTL with the stop and reset mends to the global route stage,global route,c0a6b0e (NUM_THREADS=8),-0.547,-24.843,0.026,531,"474 slew pins; 126,684 cells in the scan netlist",885959,rtl-stop-reset-mends.rst
+strip revision: flow of the RTL with the stop and reset mends to the global route stage,global route,c0a6b0e with 2b913ad's tree stage (NUM_THREADS=7),-0.731,-23.883,0.018,708,"496 slew pins; density map 62.2% at most, 51 tiles over 60%",885959,rtl-stop-reset-mends.rst
+base: detailed route of the RTL with the stop and reset mends,detailed route,c0a6b0e route stage (NUM_THREADS=8),not read,not read,not read,531,"78,158 ... 323 markers after 14 passes; running at the stop",885959,rtl-stop-reset-mends.rst
+strip revision: detailed route of the RTL with the stop and reset mends,detailed route,c0a6b0e route stage (NUM_THREADS=7),not read,not read,not read,708,"78,753 ... 5,046 markers after 6 passes; running at the stop",885959,rtl-stop-reset-mends.rst

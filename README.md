@@ -16,7 +16,7 @@ RTL freeze is declared at commit 2042712 ("Pipeline detect's correlation between
 
 The scan-inserted cell area of this RTL is 885,958.5 um2 in 126,684 cells, 0.686% under the frozen 892,079 um2, so the outline stays. The three mends have their bench tests, and the bench, coverage, mutants, four-state and hold proof pass on this RTL. Crossings, equiv and rtl pass on its placed database, and so do the floorplan, density and utilization checks. The whole sign-off run needs its final layout (`runs/rtl-stop-reset-mends.rst`).
 
-The flow is being run again on this RTL from synthesis, with the stage settings of this commit. Placement met setup on both outlines (0.000 ns at the slow corner on placement estimates), with the densest global placement tile at 59.3% on the base and 62.2% on the strip revision. The global route stage ends with setup at -0.547 ns and -0.731 ns, 474 and 496 pins over slew, and an overflow of 531 and 708 (1,048 and 649 on the RTL before the mends). The detailed routes of both revisions have started and no layout of this RTL is routed yet (`runs/rtl-stop-reset-mends.rst`).
+The flow is being run again on this RTL from synthesis, with the stage settings of this commit. Placement met setup on both outlines (0.000 ns at the slow corner on placement estimates), with the densest global placement tile at 59.3% on the base and 62.2% on the strip revision. The global route stage ends with setup at -0.547 ns and -0.731 ns, 474 and 496 pins over slew, and an overflow of 531 and 708 (1,048 and 649 on the RTL before the mends). The base's detailed route stood at 323 markers after 14 passes and the strip revision's at 5,046 after 6 when these figures were taken, both still routing, so no layout of this RTL is routed yet (`runs/rtl-stop-reset-mends.rst`).
 
 The flow, from RTL to the hand-off views, is a set of make stages (see Using it). Synthesis holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid spaces its met4 straps at 135.7 um (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and 0.63 on the strip revision, and stitches the strip revision's chains in the base's order (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics, then antennas, then slews and loads after the diodes (`runs/grt-slew-repair.rst`). Its spreading of full bins (ec87569) is off by default, since both revisions' detailed routes came down more slowly on it (`runs/grt-spread.rst`). The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
@@ -87,7 +87,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route. With the hold proof on its own core beside the other steps, a clean-clone run at a7b86a1 took 16 minutes (985 s), the proof 160 s of it.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route. With the hold proof on its own core beside the other steps, a clean-clone run at a7b86a1 took 16 minutes (985 s), the proof 160 s of it. A clean-clone run at c0a6b0e took 22 minutes beside the flow's global route stages.
 
 `make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
