@@ -37,7 +37,7 @@ define stage
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1).log; exit $$status
 endef
 
-.PHONY: synth scan floorplan pdn place groute cts grt route eco eco-clock final views swap-pins-test check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
+.PHONY: synth scan floorplan pdn place groute cts grt route eco eco-clock eco2 final views swap-pins-test check-floorplan clock-skew four-state utilization density early sram-pins ci-flow clean-flow
 
 synth: $(NETLIST_DIR)/1_synth.v
 scan: $(NETLIST_DIR)/1_scan.odb
@@ -136,9 +136,27 @@ $(FLOW_DIR)/5_eco_clock.odb: $(FLOW_DIR)/5_eco.odb flow/eco_clock.tcl scripts/cl
 	@rm -f $(FLOW_DIR)/5_eco_clock_retry.odb $(FLOW_DIR)/5_eco_clock_retry.txt
 	$(call stage,5_eco_clock,(for attempt in 1 2 3 4 5 6; do $(OPENROAD) flow/eco_clock.tcl; status=$$?; [ $$status -eq 3 ] || break; done; exit $$status))
 
+# The ECO's second round repairs the first round's layout after eco-clock on
+# its own extraction (antennas, slews, loads, hold and setup that the first
+# round's route left), with the same scripts and ECO_TAG=eco2, which names
+# its files 5_eco2*, and its own eco-clock stage.
+eco2: $(FLOW_DIR)/5_eco2_clock.odb
+
+$(FLOW_DIR)/5_eco2_placed.odb: $(FLOW_DIR)/5_eco_clock.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl constraints/func.sdc $(SETUP)
+	$(call stage,5_eco2_placed,ECO_TAG=eco2 $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/5_eco2_placed.odb flow/eco_route.tcl flow/eco_procs.tcl flow/swap_pins.tcl flow/swap_procs.tcl constraints/func.sdc $(SETUP)
+	@rm -f $(FLOW_DIR)/5_eco2_retry.odb $(FLOW_DIR)/5_eco2_retry.txt
+	$(call stage,5_eco2,(for attempt in 1 2 3 4 5 6; do ECO_TAG=eco2 $(OPENROAD) flow/eco_route.tcl; status=$$?; [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] && SWAP_STAGE=eco2 $(OPENROAD) flow/swap_pins.tcl))
+
+$(FLOW_DIR)/5_eco2_clock.odb: $(FLOW_DIR)/5_eco2.odb flow/eco_clock.tcl scripts/clock_detours.py flow/eco_procs.tcl constraints/func.sdc $(SETUP)
+	@rm -f $(FLOW_DIR)/5_eco2_clock_retry.odb $(FLOW_DIR)/5_eco2_clock_retry.txt
+	$(call stage,5_eco2_clock,(for attempt in 1 2 3 4 5 6; do ECO_TAG=eco2 $(OPENROAD) flow/eco_clock.tcl; status=$$?; [ $$status -eq 3 ] || break; done; exit $$status))
+
 # The finishing stage writes the database, DEF, netlist, SPEF and SDCs, and
 # the GDS last, so the GDS stands for the whole stage.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_eco_clock.odb flow/finish.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_eco2_clock.odb flow/finish.tcl constraints/func.sdc constraints/shift.sdc $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 # Hand-off views

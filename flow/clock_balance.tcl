@@ -92,6 +92,10 @@ proc balance::insert {iterm master} {
   variable index
   variable prefix
   set block [ord::get_db_block]
+  # The ECO's second round finds the first round's buffers in the design
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+    incr index
+  }
   set name ${prefix}_$index
   incr index
   set net [$iterm getNet]

@@ -2,12 +2,22 @@
 # Extracts the route, repairs the clock, slews, loads, fanout, hold and setup
 # on it, and antennas, and writes 5_eco_placed.odb with the wires of every
 # changed net taken out. flow/eco_route.tcl routes that in detail.
+#
+# The second round (ECO_TAG=eco2, flow/eco_procs.tcl) reads the first
+# round's layout after make eco-clock, 5_eco_clock.odb, and writes
+# 5_eco2_placed.odb. The first round's repairs work on its extraction of the
+# route stage's wires, and its own route draws new wires for every changed
+# net; on the base of c0a6b0e that route and eco-clock left 28 antenna nets,
+# 360 pins over slew, 31 setup and 20 hold endpoints in the sign-off run
+# (runs/rtl-stop-reset-mends.rst). The second round repairs them on the
+# extraction of those wires, with the same steps.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-step "Read the route"
-load_stage $flow_dir/5_route.odb
+set eco_input [expr {$eco_tag eq "eco" ? "5_route.odb" : "5_eco_clock.odb"}]
+step "Read the route ($eco_input, round $eco_tag)"
+load_stage $flow_dir/$eco_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -23,7 +33,7 @@ extract_corners before
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $flow_dir/5_eco_before_$corner.spef
+  read_spef -corner $corner $flow_dir/5_${eco_tag}_before_$corner.spef
 }
 report_misses before
 
@@ -73,7 +83,7 @@ if {$clock_window > 0} {
   set clock_top_margin [setting ECO_CLOCK_TOP_MARGIN 0.02]
   clock_balance $clock_port $clock_window $clock_top_margin {
     foreach corner $::corners {
-      read_spef -corner $corner $::flow_dir/5_eco_before_$corner.spef
+      read_spef -corner $corner $::flow_dir/5_${::eco_tag}_before_$corner.spef
     }
   }
 }
@@ -140,7 +150,7 @@ puts "ECO cells: $touched nets to reroute, $removed cells removed"
 
 step "Route the changed nets globally"
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_dir/5_eco_congestion.rpt
+  -congestion_report_file $flow_dir/5_${eco_tag}_congestion.rpt
 
 # Repair antennas and legalize the diodes
 # The repair routes globally on its own, and without -allow_congestion it
@@ -187,7 +197,7 @@ set_kept_status $kept_cells PLACED $routed_states
 lassign [unwire_changed_cells $before] changed moved_nets
 puts "antenna legalization: $moved_nets nets to reroute"
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_dir/5_eco_congestion_legal.rpt
+  -congestion_report_file $flow_dir/5_${eco_tag}_congestion_legal.rpt
 set_placement_padding -masters $tie_cell -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
 global_connect
@@ -210,4 +220,4 @@ lassign [unwire_changed_cells $routed_states] changed unwired changed_nets
 puts "ahead of detailed routing: $changed cells added, resized or moved, $unwired nets without wires"
 lassign [restore_wires $saved_wires $changed_nets] restored dropped
 puts "the route's own wires back on $restored nets, $dropped copies dropped"
-write_db $flow_dir/5_eco_placed.odb
+write_db $flow_dir/5_${eco_tag}_placed.odb

@@ -2,7 +2,9 @@
 #
 # Reads 5_eco.odb from flow/eco_route.tcl, or the retry database of an
 # earlier attempt of this stage, and writes 5_eco_clock.odb, which the
-# finishing stage reads.
+# ECO's second round reads. In that round (ECO_TAG=eco2, flow/eco_procs.tcl)
+# it reads 5_eco2.odb and writes 5_eco2_clock.odb, which the finishing stage
+# reads; in both rounds the lengths are compared with the route stage's.
 #
 # Why: the ECO's clock balance puts a buffer in front of a trunk's sink, so
 # the trunk's net loses its wire, and the ECO's incremental global route
@@ -23,10 +25,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-set eco_db $flow_dir/5_eco.odb
-set retry_db $flow_dir/5_eco_clock_retry.odb
-set retry_log $flow_dir/5_eco_clock_retry.txt
-set detours $flow_dir/5_eco_clock_detours.txt
+set eco_db $flow_dir/5_${eco_tag}.odb
+set retry_db $flow_dir/5_${eco_tag}_clock_retry.odb
+set retry_log $flow_dir/5_${eco_tag}_clock_retry.txt
+set detours $flow_dir/5_${eco_tag}_clock_detours.txt
 
 if {[file exists $retry_db] && [file exists $retry_log]} {
   set start $retry_db
@@ -145,16 +147,16 @@ if {[dict size $guides] == 0} {
   step "No detoured clock net: the ECO route stays as it is"
 } else {
   step "Route the detoured clock nets in detail"
-  set report $flow_dir/5_eco_clock_drc.rpt
+  set report $flow_dir/5_${eco_tag}_clock_drc.rpt
   route_or_mend [list -output_drc $report -verbose 1] $retry_db $retry_log $attempt $history
   count_markers $report
   step "Check antennas"
-  check_antennas -report_file $flow_dir/5_eco_clock_antenna.rpt
+  check_antennas -report_file $flow_dir/5_${eco_tag}_clock_antenna.rpt
 }
 
 step "Write the database"
 global_connect
-write_db $flow_dir/5_eco_clock.odb
+write_db $flow_dir/5_${eco_tag}_clock.odb
 
 step "Extract"
 read_sdc $sdc_func

@@ -3,6 +3,17 @@
 # flow/eco_route.tcl routes it in detail and extracts it. flow/route.tcl
 # uses the routing procedures at the end.
 
+# The ECO's round
+# The ECO runs in two rounds. The first (ECO_TAG=eco) repairs the route
+# stage's database; the second (ECO_TAG=eco2) repairs the first round's
+# layout after make eco-clock, on the extraction of the wires that the first
+# round's route drew. Each round's files are named 5_<tag>*, and each
+# round's eco-clock stage writes 5_<tag>_clock.odb.
+set eco_tag [setting ECO_TAG eco]
+if {$eco_tag ni {eco eco2}} {
+  error "ECO_TAG is eco or eco2, not $eco_tag"
+}
+
 # Extract each corner with the kit's rules
 # The repairs below then see the routed wires, as sign-off does, and not the
 # estimate that placement and the tree stage used.
@@ -10,8 +21,8 @@ proc extract_corners {tag} {
   define_process_corner -ext_model_index 0 X
   foreach corner $::corners {
     extract_parasitics -ext_model_file $::rcx_dir/rules.openrcx.sky130A.$::corner_rc($corner).calibre
-    write_spef $::flow_dir/5_eco_${tag}_$corner.spef
-    read_spef -corner $corner $::flow_dir/5_eco_${tag}_$corner.spef
+    write_spef $::flow_dir/5_${::eco_tag}_${tag}_$corner.spef
+    read_spef -corner $corner $::flow_dir/5_${::eco_tag}_${tag}_$corner.spef
   }
 }
 
@@ -26,7 +37,7 @@ proc report_misses {label} {
   }
   puts "slew violations [sta::max_slew_violation_count],\
     capacitance violations [sta::max_capacitance_violation_count]"
-  report_check_types -max_fanout -violators > $::flow_dir/5_eco_${label}_fanout.rpt
+  report_check_types -max_fanout -violators > $::flow_dir/5_${::eco_tag}_${label}_fanout.rpt
 }
 
 # Note every cell's master and place

@@ -2,7 +2,8 @@
 #
 # Reads 5_eco_placed.odb from flow/eco.tcl, or the retry database that an
 # earlier attempt of this stage wrote, routes it in detail to convergence,
-# and writes 5_eco.odb with its extraction and timing report.
+# and writes 5_eco.odb with its extraction and timing report. In the ECO's
+# second round (ECO_TAG=eco2, flow/eco_procs.tcl) the files are 5_eco2*.
 #
 # The router starts from the global route's guides (see below for the
 # option that keeps the unchanged nets' wires). Where it stops on a pin that
@@ -26,9 +27,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-set placed $flow_dir/5_eco_placed.odb
-set retry_db $flow_dir/5_eco_retry.odb
-set retry_log $flow_dir/5_eco_retry.txt
+set placed $flow_dir/5_${eco_tag}_placed.odb
+set retry_db $flow_dir/5_${eco_tag}_retry.odb
+set retry_log $flow_dir/5_${eco_tag}_retry.txt
 set max_attempts 6
 
 # Attempts so far (flow/eco_procs.tcl, route_attempts)
@@ -82,7 +83,7 @@ if {[setting ECO_ROUTE_KEEP_WIRES 0] || [setting ECO_ROUTE_RESUME ""] ne ""} {
 }
 
 step "Route in detail"
-set report $flow_dir/5_eco_drc.rpt
+set report $flow_dir/5_${eco_tag}_drc.rpt
 
 # Write a database after each pass
 # With ECO_ROUTE_SNAPSHOTS=1 the router writes drt_iter<pass>.odb into the
@@ -107,18 +108,18 @@ route_or_mend $route_options $retry_db $retry_log $attempt $history
 count_markers $report
 
 step "Check antennas"
-check_antennas -report_file $flow_dir/5_eco_antenna.rpt
+check_antennas -report_file $flow_dir/5_${eco_tag}_antenna.rpt
 
 step "Write the repaired database"
 global_connect
-write_db $flow_dir/5_eco.odb
+write_db $flow_dir/5_${eco_tag}.odb
 
 step "Extract the repaired layout"
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 extract_corners after
 report_misses after
-set report $flow_dir/5_eco_timing.rpt
+set report $flow_dir/5_${eco_tag}_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
 foreach corner $corners {

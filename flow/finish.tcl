@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The ECO's second round, after its eco-clock stage (flow/eco.tcl)
 step "Read the repaired route"
-load_stage $flow_dir/5_eco_clock.odb
+load_stage $flow_dir/5_eco2_clock.odb
 global_connect
 
 # Write the database, DEF and netlist

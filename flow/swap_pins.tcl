@@ -1,6 +1,6 @@
 # Route stage, second step: swap equivalent pins at the router's last markers
 #
-# Runs after flow/route.tcl, or with SWAP_STAGE=eco after
+# Runs after flow/route.tcl, or with SWAP_STAGE=eco (eco2 in the ECO's second round) after
 # flow/eco_route.tcl (5_eco.odb and 5_eco_drc.rpt in place of 5_route.odb
 # and 5_route_drc.rpt), in a process of its own. If the route ended
 # with no marker, it does nothing. Otherwise, for each marker between two
@@ -34,8 +34,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage [setting SWAP_STAGE route]
-if {$stage ni {route eco}} {
-  error "SWAP_STAGE is $stage: route or eco"
+if {$stage ni {route eco eco2}} {
+  error "SWAP_STAGE is $stage: route, eco or eco2"
 }
 set report $flow_dir/5_${stage}_drc.rpt
 if {![file exists $report]} {
