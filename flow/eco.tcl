@@ -93,15 +93,17 @@ if {$clock_window > 0} {
 # of the area: the ECO resized 9 cells there and the legalizer moved 34
 # unchanged ones to make room, and their nets found no track again
 # (runs/eco-stage.rst). With ECO_FULL_FILL=<fraction> the cells of every
-# bin of ECO_FULL_BIN um (20 by default) filled to that fraction or more
-# stay where they are through both legalizations, so that a new or resized
-# cell there moves out instead. Marking them do-not-touch as well stopped
-# hold repair, which buffers at a driver pin (RSZ-3009). The clock balance
-# runs ahead of this, and its new buffers stay free. Off by default.
+# bin of ECO_FULL_BIN um filled to that fraction or more stay where they are
+# through both legalizations, so that a new or resized cell there moves out
+# instead. Marking them do-not-touch as well stopped hold repair, which
+# buffers at a driver pin (RSZ-3009). The clock balance runs ahead of this,
+# and its new buffers stay free. The defaults, 0.9 in 10 um bins, are the
+# settings with which the kept-wire ECO route of c0a6b0e's base converged
+# (runs/rtl-stop-reset-mends.rst); ECO_FULL_FILL=0 turns it off.
 set kept_cells {}
-set full_fill [setting ECO_FULL_FILL 0]
+set full_fill [setting ECO_FULL_FILL 0.9]
 if {$full_fill > 0} {
-  foreach inst [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 20]] {
+  foreach inst [cells_in_full_bins $full_fill [setting ECO_FULL_BIN 10]] {
     if {[dict exists $routed_states [$inst getName]]} {
       lappend kept_cells $inst
     }

@@ -58,14 +58,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the first pass, against 78,595 for a route from no wires, with 397,773
 # met2 shorts, and the second pass, which keeps those wires too, had taken
 # off only 2% of them by its 60%: the changed cells lie all over the die,
-# under wires that their pins now need. So by default every signal net
-# loses its wires and the router starts from the global route's guides, as
-# the tool's notes on ECOs also give ("destroying every wire and keeping the
-# guides").
-# ROUTE_KEEP_EXTENSIONS=1 keeps the wires of the nets with extension points
-# too, as in the route stage (flow/route.tcl).
-if {[setting ECO_ROUTE_KEEP_WIRES 0] || [setting ECO_ROUTE_RESUME ""] ne ""} {
-  set extended [expr {[setting ROUTE_KEEP_EXTENSIONS 0] ? {} : [nets_with_extended_points $block]}]
+# under wires that their pins now need. ECO_ROUTE_KEEP_WIRES=0 takes every
+# signal net's wires, and the router starts from the global route's guides,
+# as the tool's notes on ECOs also give ("destroying every wire and keeping
+# the guides"). Kept wires are the default since the ECO keeps the full bins'
+# cells in place (flow/eco.tcl): on c0a6b0e's base, 2,089 changed cells and
+# 2,333 nets without wires, the route converged after 28 passes
+# (runs/rtl-stop-reset-mends.rst).
+# The nets with extension points keep their wires too, as that route did;
+# ROUTE_KEEP_EXTENSIONS=0 takes them, as in the route stage's default
+# (flow/route.tcl).
+if {[setting ECO_ROUTE_KEEP_WIRES 1] || [setting ECO_ROUTE_RESUME ""] ne ""} {
+  set extended [expr {[setting ROUTE_KEEP_EXTENSIONS 1] ? {} : [nets_with_extended_points $block]}]
   foreach net $extended {
     odb::dbWire_destroy [$net getWire]
   }

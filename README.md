@@ -102,8 +102,9 @@ It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`
 | `make route`, `make eco` | detailed routing, which stops while global routing overflows (the router's own gcell grid, stored in `5_1_grt.odb`) or setup misses by more than 5% of the period (`ROUTE_STUDY=1` routes anyway, two passes), and the ECO stage on the routed database |
 | `make grt` settings | `SPREAD_FILL=<fraction>` pads and legalizes the cells of every 20 um bin filled to that fraction or more after the slew repair, and repairs setup again (off at 1, the default; a study setting, `runs/grt-spread.rst`), with `SPREAD_ROUNDS`, `SPREAD_BIN` and `SPREAD_PADDING` |
 | `make route` settings | `ROUTE_SNAPSHOTS=1` has the router write `drt_iter<pass>.odb` after each pass, `ROUTE_RESUME=<database>` goes on from one (the nets with wire extensions lose their wires first, unless `ROUTE_KEEP_EXTENSIONS=1`, and where the router stops on a pin without access or a wire that it reads as diagonal the stage mends, writes `5_route_retry.odb` and exits with status 3 for make to start it again), and `ROUTE_DRC_STEP=<N>` writes the router's markers every N passes |
-| `make eco` settings | `ECO_ROUTE_SNAPSHOTS=1` has the ECO's router write `drt_iter<pass>.odb` after each pass, `ECO_ROUTE_RESUME=<database>` goes on from one, `ECO_ROUTE_END_ITER=<N>` stops the router after N passes and takes its database on as routed (for studies), `ECO_FULL_FILL=<fraction>` keeps the cells of every 20 um bin filled to that fraction in place through the ECO's legalizations (a trial, off by default), and `ECO_ROUTE_KEEP_WIRES=1` keeps the route's own wires of the nets that the repairs left alone (copied ahead of the extraction; not the default while no kept-wire ECO route has converged); `ROUTE_KEEP_EXTENSIONS=1` as in the route stage. The stage ends with the route stage's pin swap at its markers (`flow/swap_pins.tcl` with `SWAP_STAGE=eco`); `SWAP_ROOM=1` has that step also pad and legalize the cells at markers that no swap clears (off by default) |
-| `make eco-clock` | after the ECO's route: each clock net whose wire is 1.5 times or more its wire on the route stage's database, and 100 um or more longer (`scripts/clock_detours.py`), loses its wire and is routed again inside the route stage's guides, widened by `CLOCK_GUIDE_REACH` um (30) to the cells that the ECO moved off them (`flow/eco_clock.tcl`); with no such net the database goes on unchanged. The final stage reads its `5_eco_clock.odb` |
+| `make eco` settings | `ECO_ROUTE_SNAPSHOTS=1` has the ECO's router write `drt_iter<pass>.odb` after each pass, `ECO_ROUTE_RESUME=<database>` goes on from one, `ECO_ROUTE_END_ITER=<N>` stops the router after N passes and takes its database on as routed (for studies), `ECO_FULL_FILL=<fraction>` keeps the cells of every `ECO_FULL_BIN` um bin filled to that fraction in place through the ECO's legalizations (0.9 in 10 um bins by default, 0 turns it off), and the ECO's route keeps the route's own wires of the nets that the repairs left alone (copied ahead of the extraction), those with wire extensions included (`ECO_ROUTE_KEEP_WIRES=0` and `ROUTE_KEEP_EXTENSIONS=0` take them); these defaults are the settings of the kept-wire ECO route that converged on this RTL's base (`runs/rtl-stop-reset-mends.rst`). The stage ends with the route stage's pin swap at its markers (`flow/swap_pins.tcl` with `SWAP_STAGE=eco`); `SWAP_ROOM=1` has that step also pad and legalize the cells at markers that no swap clears (off by default) |
+| `make eco-clock` | after the ECO's route: each clock net whose wire is 1.5 times or more its wire on the route stage's database, and 100 um or more longer (`scripts/clock_detours.py`), loses its wire and is routed again inside the route stage's guides, widened by `CLOCK_GUIDE_REACH` um (30) to the cells that the ECO moved off them (`flow/eco_clock.tcl`); with no such net the database goes on unchanged. The ECO's second round reads its `5_eco_clock.odb` |
+| `make eco2` | the ECO's second round: the same repairs (clock balance, slews, loads, hold, setup, antennas) on the extraction of the first round's layout after `make eco-clock`, a route of the changed nets with the other wires kept, and an eco-clock stage of its own, with `ECO_TAG=eco2` and files named `5_eco2*` (`flow/eco.tcl`); the final stage reads its `5_eco2_clock.odb`. The settings of `make eco` apply |
 | `make hold-check`, `make nu-hold-proof` | the hold check of detect's pass values over the twelve bench runs, and the proof of mutant 109 and of the holds of nu and w, exponents and mantissas |
 | `make check-floorplan`, `density`, `utilization`, `clock-skew`, `four-state`, `scan-sim`, `sram-pins`, `swap-pins-test` | the project's own checks; `make signoff` runs the scan, skew and SRAM pin checks again on the final layout (`scan-sim-final`, `clock-skew-final`, `sram-pins-final`) |
 | `make model`, `make cases` | the model's long checks and the bench vectors |
