@@ -37,6 +37,13 @@ set stage [setting SWAP_STAGE route]
 if {$stage ni {route eco eco2}} {
   error "SWAP_STAGE is $stage: route, eco or eco2"
 }
+# A study's route (ROUTE_STUDY=1, flow/route.tcl) stops after two passes
+# and is taken on with its markers, for the ECO's route to finish; a swap
+# would start a full detailed route of its own, so it is left out.
+if {$stage eq "route" && [setting ROUTE_STUDY 0]} {
+  puts "ROUTE_STUDY=1: the route is taken on with its markers, no pins swapped"
+  exit 0
+}
 set report $flow_dir/5_${stage}_drc.rpt
 if {![file exists $report]} {
   error "$report is missing: run the $stage stage first"
