@@ -4,7 +4,7 @@ Assisi-HTD is the hyperspectral target and anomaly detector of the payload proce
 
 ![Layout](doc/layout.png)
 
-The picture is the base's ECO layout of this RTL, routed with no marker (`make eco-clock` and the final stage of this commit's flow, `runs/rtl-stop-reset-mends.rst`). The base's ECO layout of the RTL before the mends, with its route stopped at 22 markers, is `runs/layout-eco-22.png` (`runs/eco-stage.rst`). The strip revision's first routed layout, ahead of its ECO, is `runs/layout-strip-route.png` (route stage of ed17717 with the pin swap of fb838c8). The congestion map of the base's placement is `runs/groute-strap-pitch-base.png`, and those of the strip revision's placements are `runs/place-strip-chains.png` (density cap 0.60) and `runs/place-strip-cap.png` (cap 0.63, the flow's).
+The picture is the base's ECO layout of this RTL, routed with no marker (route and ECO stages of 18babaa, `make eco-clock` and the final stage of bde1a0c, `runs/rtl-stop-reset-mends.rst`). The final stage of this commit reads the database of the ECO's second round (`make eco2`), which that layout did not go through. The base's ECO layout of the RTL before the mends, with its route stopped at 22 markers, is `runs/layout-eco-22.png` (`runs/eco-stage.rst`). The strip revision's first routed layout, ahead of its ECO, is `runs/layout-strip-route.png` (route stage of ed17717 with the pin swap of fb838c8). The congestion map of the base's placement is `runs/groute-strap-pitch-base.png`, and those of the strip revision's placements are `runs/place-strip-chains.png` (density cap 0.60) and `runs/place-strip-cap.png` (cap 0.63, the flow's).
 
 ## Status
 
@@ -40,23 +40,23 @@ The table's layout rows give the base's ECO layout of this RTL first ("this RTL"
 | Core clock, func, slow corner | placed WNS no worse than -0.67 ns | this RTL (c0a6b0e): placed 0.000 ns on both outlines, at global route after the tree -1.591 ns on the base and -2.485 ns on the strip revision, -0.547 and -0.731 ns at the global route stage's end; before the mends: placed 0.000 ns on both outlines; at global route after the tree -2.218 ns on the base, -1.072 ns after the global route stage's setup repair, 0.829 ns on placement estimates at the route stage's gate | `make place`, `make grt`, `make route`, 51af4f4 (`runs/groute-strap-pitch.rst`) |
 | Density at global placement | no tile above 60% | this RTL (c0a6b0e): 59.3% on the base, 62.2% on the strip revision with 51 of 234 tiles over 60% (open); before the mends, base: 59.9% in the fullest of 252 tiles (83a4ca1); strip revision: 61.8% at most, 68 of 234 tiles over 60% (open; 60.2% in two tiles at a cap of 0.60, which does not route) | `make density`, 83a4ca1 and acc2cb7 (`runs/place-strip-chains.rst`) |
 | Global-route overflow | none | this RTL (c0a6b0e, `runs/rtl-stop-reset-mends.rst`): 531 on the base, 708 on the strip revision, after the global route stage; before the mends, base: 347 before the tree, 842 after it, legalized; strip revision: 144 and 405 (open); with the slew repair after the diodes, 1,048 and 649 after the tree (f723cc6, `runs/grt-slew-repair.rst`); with the spread of full bins after it, 2,112 and 2,618 (ec87569, `runs/grt-spread.rst`) | `make groute`, `make grt`; base 83a4ca1 and 51af4f4 (`runs/groute-strap-pitch.rst`), strip acc2cb7 (`runs/place-strip-chains.rst`) |
-| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout of this RTL: 0.655 ns skew (open) and 3.928 ns insertion at slow, 0.318 ns skew at fast; ECO layout: 0.582 ns skew and 4.021 ns insertion at slow, the same on the 12th pass's layout (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | this RTL: `make clock-skew-final` on the final stage of this commit's flow; `scripts/clock_skew.tcl` with the final SPEFs: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
-| Clock slew and port skew | 150 ps at typical, 0.5 ns | ECO layout of this RTL: 146 ps at typical, port registers within 0.179 ns (sign-off clocks check passes); route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
-| SRAM address pins | driven at the pin, misses listed with their slew | ECO layout of this RTL: every switching address, mask and select pin driven within 20 um, 115 pins over 0.04 ns at slow, worst 0.077 ns (`u_lane1.u_bank.u_sram/addr1[6]`); clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | this RTL: `make sram-pins-final` on the final stage of this commit's flow; `make sram-pins-final`, 1dc272b |
-| Routing | no marker, no open or short | ECO layout of this RTL: no router marker (ECO route 28 passes, `make eco-clock` 6 passes), and sign-off's routing check passes (no open, no short); ECO layout: 22 router markers, and sign-off's routing check finds 21 met1 and met2 shorts, all in x 121 to 151 um, y 847 to 871 um of the band's west end (open); base route ahead of the ECO: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
-| Antennas | none | ECO layout of this RTL: 28 nets, worst named `_037269_` on met3 at ratio 574 against 400 (open); ECO layout: 30 nets, 6 of them into SRAM data inputs (the same 30 on the 12th pass's layout); route: 152 nets, worst ratio 850 at met3; strip route: 175 nets (clean run: 177) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off antenna check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
-| Setup, func, slow corner, extracted | WNS 0 | ECO layout of this RTL: -0.253 ns, 31 of 24,955 endpoints, 2.383 ns in all, `lane_sh[3]` to `u_lane3.write_data[27]` (open); ECO layout: -0.316 ns, 8 of 24,949 endpoints, pass control's reduction through the band's west end (-0.379 ns on the 12th pass's layout); route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
-| Hold, every corner, extracted | 0 | ECO layout of this RTL: -0.029 ns at fast in both modes, 20 endpoints (`u_lane1.e_t[8]` to `u_lane1.i1_t[8]`), met at slow and typical (open); ECO layout: -0.028 ns at typical, -0.055 ns at fast in both modes (12 endpoints, scan data inputs); route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Clock tree | skew 0.4 ns, insertion 4.0 ns at slow | ECO layout of this RTL: 0.655 ns skew (open) and 3.928 ns insertion at slow, 0.318 ns skew at fast; ECO layout: 0.582 ns skew and 4.021 ns insertion at slow, the same on the 12th pass's layout (open; the ECO's balance expected 0.328 ns, and since c79b32d, timed on one consistent estimate, 0.352 ns for the same buffers, `runs/clock-balance-route.rst`); route: 0.644 ns skew and 3.925 ns insertion at slow on the extracted layout, SRAM clock pins included; tree stage of the base 0.307 and 3.432 ns (83a4ca1), of the strip revision 0.318 and 3.488 ns (acc2cb7), both on placement estimates; clean run 0.831 and 4.734 ns | this RTL: `make clock-skew-final` on the final stage of bde1a0c; `scripts/clock_skew.tcl` with the final SPEFs: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f, check at 0cea97b (`runs/clock-balance-route.rst`); `make clock-skew`, 83a4ca1 and acc2cb7 |
+| Clock slew and port skew | 150 ps at typical, 0.5 ns | ECO layout of this RTL: 146 ps at typical, port registers within 0.179 ns (sign-off clocks check passes); route: 130 ps at typical; strip route: 272 ps at typical at 10 of 12,279 clock pins (`u_mean.g_band[0].head[1]`, open), port registers within budget; core_clk port registers within 0.178 ns of the mean at slow (tree stage: 115 ps and -0.111 ns; strip revision's tree stage 115 ps and +0.084 ns; clean run 1,032 ps and 0.619 ns) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off clocks check on the route, flow a5e32c1/8a6937f, and on the strip route, ed17717; `make clock-skew`, 83a4ca1 and acc2cb7 |
+| SRAM address pins | driven at the pin, misses listed with their slew | ECO layout of this RTL: every switching address, mask and select pin driven within 20 um, 115 pins over 0.04 ns at slow, worst 0.077 ns (`u_lane1.u_bank.u_sram/addr1[6]`); clean run: 115 switching pins driven by a buf_8 within 15 um; address pins 0.076 to 0.093 ns at slow, listed under `[[timing.macro_pin]]` | this RTL: `make sram-pins-final` on the final stage of bde1a0c; `make sram-pins-final`, 1dc272b |
+| Routing | no marker, no open or short | ECO layout of this RTL: no router marker (ECO route 28 passes, `make eco-clock` 6 passes), and sign-off's routing check passes (no open, no short); ECO layout: 22 router markers, and sign-off's routing check finds 21 met1 and met2 shorts, all in x 121 to 151 um, y 847 to 871 um of the band's west end (open); base route ahead of the ECO: 0 router markers after 46 passes (3 h 13 min, 12 threads), and sign-off's routing check passes on it (no open, no short); strip route: no router marker after the pin swap of `flow/swap_pins.tcl`, which cleared the one met1 short left from the 33rd pass (a32o_1 `_119382_`, pin B1's net across pin B2's stub); clean run: 49,335 in sign-off's check | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); `make route`, a5e32c1 on the global route of 51af4f4 (`runs/route-strap-pitch.rst`); strip ed17717 on the global route of acc2cb7 (`runs/place-strip-chains.rst`) |
+| Antennas | none | ECO layout of this RTL: 28 nets, worst named `_037269_` on met3 at ratio 574 against 400 (open); ECO layout: 30 nets, 6 of them into SRAM data inputs (the same 30 on the 12th pass's layout); route: 152 nets, worst ratio 850 at met3; strip route: 175 nets (clean run: 177) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off antenna check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Setup, func, slow corner, extracted | WNS 0 | ECO layout of this RTL: -0.253 ns, 31 of 24,955 endpoints, 2.383 ns in all, `lane_sh[3]` to `u_lane3.write_data[27]` (open); ECO layout: -0.316 ns, 8 of 24,949 endpoints, pass control's reduction through the band's west end (-0.379 ns on the 12th pass's layout); route: -1.228 ns, 20 of 24,949 endpoints, through pass control's constant tables; strip route: -0.593 ns, 49 of 24,948 endpoints, the same tables (clean run: -2.267 ns, 375 endpoints) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Hold, every corner, extracted | 0 | ECO layout of this RTL: -0.029 ns at fast in both modes, 20 endpoints (`u_lane1.e_t[8]` to `u_lane1.i1_t[8]`), met at slow and typical (open); ECO layout: -0.028 ns at typical, -0.055 ns at fast in both modes (12 endpoints, scan data inputs); route: met at every corner and mode, 0.023 ns at worst; strip route: -0.081 ns at typical and -0.068 ns at fast, 24 endpoints at fast, all register-port data into the target RAM's din0 (clean run: -0.640 ns) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off slack check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 runs on the held-register synthesis | sign-off gatesim check, 9753c2d |
-| Equivalence and rtl | proved | ECO layout of this RTL: equiv passes; rtl passes, 10 of 37,360 compare points on 20,000 random cycles; placed database of this RTL: equiv and rtl pass; route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired); strip route: equiv, rtl and frozen (logic, ports and pin order against the base's route) pass | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off equiv and rtl checks with `files.odb` set to the placed database, c0a6b0e; on the route, flow a5e32c1/8a6937f; logic group on the strip route |
-| Crossings | listed and of the listed structure | ECO layout of this RTL: 9 of 9; 9 of 9 items on the placed database of this RTL, the core reset's crossing into the register port through its own synchronizer; 9 of 9 on the layouts before it | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off crossings check with `files.odb` set to the placed database, c0a6b0e (`runs/rtl-stop-reset-mends.rst`); d2b00b3 |
-| IR drop | 3% per rail, SRAMs at 6 mW | ECO layout of this RTL: 0.213% (3.83 mV); ECO layout: 0.232%; route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off ir check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
-| Scan shift | every chain shifts | ECO layout of this RTL: 8 of 8 chains on the final netlist; clean run: 8 of 8 | `make scan-sim-final`: this RTL on the final stage of this commit's flow; 1dc272b |
+| Equivalence and rtl | proved | ECO layout of this RTL: equiv passes; rtl passes, 10 of 37,360 compare points on 20,000 random cycles; placed database of this RTL: equiv and rtl pass; route: equiv passes; rtl passes, 10 of 37,348 compare points on 20,000 random cycles (clean run: 777 unpaired); strip route: equiv, rtl and frozen (logic, ports and pin order against the base's route) pass | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off equiv and rtl checks with `files.odb` set to the placed database, c0a6b0e; on the route, flow a5e32c1/8a6937f; logic group on the strip route |
+| Crossings | listed and of the listed structure | ECO layout of this RTL: 9 of 9; 9 of 9 items on the placed database of this RTL, the core reset's crossing into the register port through its own synchronizer; 9 of 9 on the layouts before it | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off crossings check with `files.odb` set to the placed database, c0a6b0e (`runs/rtl-stop-reset-mends.rst`); d2b00b3 |
+| IR drop | 3% per rail, SRAMs at 6 mW | ECO layout of this RTL: 0.213% (3.83 mV); ECO layout: 0.232%; route: 0.153% on VDD, 0.231% on VSS with the met4 straps at 135.7 um; strip route: 0.211% and 0.222% (estimates) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off ir check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| Scan shift | every chain shifts | ECO layout of this RTL: 8 of 8 chains on the final netlist; clean run: 8 of 8 | `make scan-sim-final`: this RTL on the final stage of bde1a0c; 1dc272b |
 | Four-state reset | no unknown control output | passes | `make four-state`, 9753c2d |
-| Power | | ECO layout of this RTL: 160.8 mW on the workload at 13.333 ns; ECO layout: 159.9 mW on the workload at 13.333 ns; route: 157.8 mW; strip route: 157.9 mW (estimates) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off power check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
-| DRC | the kit's deck finds nothing | ECO layout of this RTL: nothing found; ECO layout, route and strip route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off drc check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route (ed17717 with the pin swap of fb838c8) |
-| LVS | every pin and port on its net | ECO layout of this RTL: passes, SRAMs as the kit's black boxes; ECO layout: 9 shorts, on the routing shorts' nets (open); route and strip route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); sign-off lvs check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route |
-| Sign-off | SIGNOFF PASS | ECO layout of this RTL, a whole `signoff run`: SIGNOFF OPEN, 26 checks pass, antenna, slack and electrical open under their pending rows (not signed off); the same layout before `make eco-clock`: SIGNOFF FAIL, clocks failed on the detoured spoke's port skew (1.380 ns); last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes; on the ECO layout (22 router markers), a whole `signoff run`: SIGNOFF FAIL, routing, LVS and record failed, slack, electrical and antenna open, the other 23 checks pass; on the strip route, in parts, everything but slack, electrical, antenna and the clock slew passes; the function group was not run on those two | whole signoff run on the base's ECO layout of this RTL, flow of this commit (`runs/rtl-stop-reset-mends.rst`); `make signoff`, 1dc272b; `runs/signoff-route.rst`; ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`) |
+| Power | | ECO layout of this RTL: 160.8 mW on the workload at 13.333 ns; ECO layout: 159.9 mW on the workload at 13.333 ns; route: 157.8 mW; strip route: 157.9 mW (estimates) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off power check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route ed17717 |
+| DRC | the kit's deck finds nothing | ECO layout of this RTL: nothing found; ECO layout, route and strip route: the deck finds nothing (density not checked; clean run: 20 rules, 36,757 markers) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off drc check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route (ed17717 with the pin swap of fb838c8) |
+| LVS | every pin and port on its net | ECO layout of this RTL: passes, SRAMs as the kit's black boxes; ECO layout: 9 shorts, on the routing shorts' nets (open); route and strip route: passes, SRAMs as the kit's black boxes (clean run: 4,884 shorts) | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); sign-off lvs check: ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`); route, flow a5e32c1/8a6937f; strip route |
+| Sign-off | SIGNOFF PASS | ECO layout of this RTL, a whole `signoff run`: SIGNOFF OPEN, 26 checks pass, antenna, slack and electrical open under their pending rows (not signed off); the same layout before `make eco-clock`: SIGNOFF FAIL, clocks failed on the detoured spoke's port skew (1.380 ns); last full run SIGNOFF FAIL (21 checks pass, 1dc272b); on the route, in parts, everything but slack, electrical and antenna passes; on the ECO layout (22 router markers), a whole `signoff run`: SIGNOFF FAIL, routing, LVS and record failed, slack, electrical and antenna open, the other 23 checks pass; on the strip route, in parts, everything but slack, electrical, antenna and the clock slew passes; the function group was not run on those two | whole signoff run on the base's ECO layout of this RTL, flow of bde1a0c (`runs/rtl-stop-reset-mends.rst`); `make signoff`, 1dc272b; `runs/signoff-route.rst`; ECO layout: ECO of e1d1fe1, route to 22 markers, final stage and whole signoff run at 5a7e963 (`runs/eco-stage.rst`) |
 
 Power, IR drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views, so those figures are estimates.
 
