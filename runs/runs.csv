@@ -157,9 +157,17 @@ base: detailed route of the RTL with the stop and reset mends going on from its 
 base: the 2-marker route taken through the route stage,detailed route (two passes),18babaa route stage with ROUTE_STUDY=1 (NUM_THREADS=8),-0.547,-25.166,0.026,531,"2 met1 shorts; 212 antenna nets; 469 slew pins (global-route estimate)",885959,rtl-stop-reset-mends.rst
 strip revision: detailed route going on from its 8th pass,detailed route,18babaa route stage with ROUTE_RESUME (NUM_THREADS=7),not read,not read,not read,708,"3,826 ... 2,938 markers after 12 passes; stopped by hand and taken through the stage with ROUTE_STUDY=1 (2,941 markers)",885959,rtl-stop-reset-mends.rst
 base: ECO of the 2-marker route,ECO repairs,18babaa eco.tcl with ECO_FULL_FILL=0.9 ECO_FULL_BIN=10 (NUM_THREADS=8),-0.569,-6.913,not read,531,"23 balance buffers (expected skew 0.514 ns), 163 hold buffers, 1,096 diodes; 2,089 cells and 2,333 nets to route",885959,rtl-stop-reset-mends.rst
-strip revision: ECO of the 2,941-marker route,ECO repairs,18babaa eco.tcl with ECO_FULL_FILL=0.9 ECO_FULL_BIN=10 (NUM_THREADS=7),-0.018,-0.018,not read,708,"11 balance buffers (expected skew 0.447 ns), 92 hold buffers, 1,224 diodes; 1,745 cells and 1,553 nets to route",885959,rtl-stop-reset-mends.rst
+"strip revision: ECO of the 2,941-marker route",ECO repairs,18babaa eco.tcl with ECO_FULL_FILL=0.9 ECO_FULL_BIN=10 (NUM_THREADS=7),-0.018,-0.018,not read,708,"11 balance buffers (expected skew 0.447 ns), 92 hold buffers, 1,224 diodes; 1,745 cells and 1,553 nets to route",885959,rtl-stop-reset-mends.rst
 base: kept-wire route of the ECO,ECO detailed route,18babaa eco_route.tcl with ECO_ROUTE_KEEP_WIRES=1 ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=8),-0.958,-3.689,-1.210,531,"0 markers after 28 passes (6,424 s); 28 antenna nets; clock spoke 6 detoured to 6,500 um",885959,rtl-stop-reset-mends.rst
 strip revision: kept-wire route of the ECO,ECO detailed route,18babaa eco_route.tcl with ECO_ROUTE_KEEP_WIRES=1 ROUTE_KEEP_EXTENSIONS=1 (NUM_THREADS=7),not read,not read,not read,708,"18,171 ... 4,687 markers after 7 passes; running at the stop",885959,rtl-stop-reset-mends.rst
 base: sign-off of the ECO route with the detoured spoke,final stage and whole signoff run,18babaa (NUM_THREADS=8; -j 8 --record),-0.988,not read,-1.238,531,"SIGNOFF FAIL: routing and lvs clean (pending rows left), clocks port skew 1.380 ns; 28 antenna nets; 363 slew pins at slow",885959,rtl-stop-reset-mends.rst
 base: detoured clock nets routed again in the route stage's guides,ECO clock stage,this commit's eco_clock.tcl (NUM_THREADS=8),-0.232,-1.834,-0.025,531,"2 of 1,869 clock nets; 0 markers after 6 passes (775 s); 352 slew pins",885959,rtl-stop-reset-mends.rst
 base: sign-off of the ECO layout with the clock nets routed again,final stage and whole signoff run,this commit (NUM_THREADS=8; -j 8 --record),-0.253,not read,-0.029,531,"SIGNOFF OPEN: 26 checks pass (routing, lvs, drc, clocks among them); 28 antenna nets; 360 slew and 6 capacitance pins at slow; own clock check 0.655 ns skew",885959,rtl-stop-reset-mends.rst
+base: flow of the RTL with the stop and reset mends from synthesis to the global route stage on a new machine,global route,b4a86b4 (NUM_THREADS=14 to placement; 11),-0.547,-24.843,0.026,531,"474 slew pins; every figure equals the record of c0a6b0e",885959,eco-second-round.rst
+strip revision: flow of the RTL with the stop and reset mends to the global route stage on a new machine,global route,b4a86b4 (NUM_THREADS=4),-0.731,-23.883,0.018,708,"496 slew pins; every figure equals the record of c0a6b0e",885959,eco-second-round.rst
+base: detailed route of the RTL with the stop and reset mends to its 13th pass,detailed route,b4a86b4 route stage with ROUTE_SNAPSHOTS=1 (NUM_THREADS=11),not read,not read,not read,531,"78,158 ... 390 markers after 13 passes (2 h 10 min), the markers of the 8- and 14-thread routes; stopped by hand",885959,eco-second-round.rst
+base: the 13th pass's route taken through the route stage,detailed route (two passes),b4a86b4 route stage with ROUTE_RESUME ROUTE_KEEP_EXTENSIONS=1 ROUTE_STUDY=1 (NUM_THREADS=11),-0.547,-25.166,0.026,531,"one DRT-1231 mended by the retry; 401 and 391 markers; 211 antenna nets; 469 slew pins (global-route estimate); no pin swap",885959,eco-second-round.rst
+base: ECO of the 391-marker route,ECO repairs,b4a86b4 eco.tcl with the defaults of 10a0b32 (NUM_THREADS=11),-0.569,-6.902,not read,531,"23 balance buffers (expected skew 0.513 ns), 163 hold buffers, 1,110 diodes; 2,104 cells and 2,336 nets to route",885959,eco-second-round.rst
+base: kept-wire route of the ECO of the 391-marker route,ECO detailed route,b4a86b4 eco_route.tcl with the defaults of 10a0b32 and ECO_ROUTE_SNAPSHOTS=1 (NUM_THREADS=11),-0.952,-1.565,-1.222,531,"0 markers after 28 passes (5,959 s with the repairs); hold figure at the slow corner; 27 antenna nets; 322 slew and 7 capacitance pins; the stage's own extraction",885959,eco-second-round.rst
+strip revision: detailed route of the RTL with the stop and reset mends on a new machine,detailed route,b4a86b4 route stage with ROUTE_SNAPSHOTS=1 (NUM_THREADS=4),not read,not read,not read,708,"78,753 ... 3,422 markers after 10 passes; running at the stop, not finished",885959,eco-second-round.rst
+base: the detoured trunk port net of the ECO of the 391-marker route routed again,ECO clock stage,b4a86b4 eco_clock.tcl (NUM_THREADS=11),-0.018,-0.020,not read,531,"clknet_trunk_port_clk, 171.8 um on the route stage and 783.3 um after the ECO; 0 markers after 5 passes (766 s); 319 slew and 7 capacitance pins",885959,eco-second-round.rst

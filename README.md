@@ -18,6 +18,8 @@ The scan-inserted cell area of this RTL is 885,958.5 um2 in 126,684 cells, 0.686
 
 The flow was run again on this RTL from synthesis. Placement met setup on both outlines (0.000 ns at the slow corner on placement estimates), with the densest global placement tile at 59.3% on the base and 62.2% on the strip revision. The global route stage ends with setup at -0.547 ns and -0.731 ns, 474 and 496 pins over slew, and an overflow of 531 and 708. The base's detailed route came to 2 markers, its ECO's kept-wire route to none after 28 passes, and `make eco-clock` then routed again the two clock nets that the ECO's route had detoured (a trunk spoke of 1,536 um drawn as 6,500 um). A whole `signoff run` on that layout ends SIGNOFF OPEN: 26 checks pass (routing, LVS, DRC, clocks, IR drop, equiv, rtl and crossings among them), the record check is not applicable since the run wrote `runs/signoff.csv`, and antenna (28 nets), slack (setup -0.253 ns, hold -0.029 ns at fast) and electrical (360 slew pins at slow) stay open under their pending rows. So this layout is not signed off. The strip revision's route was taken into its ECO at 2,941 markers, and its ECO route stood at 4,687 markers after 7 passes, still routing (`runs/rtl-stop-reset-mends.rst`).
 
+Neither revision has a finished layout of this RTL through this commit's flow, whose final stage reads the ECO's second round (`make eco2`); that round has not run on any layout. The base's last finished layout is the one above, of the RTL of c0a6b0e, made by the route and ECO stages of 18babaa and the eco-clock and final stages of bde1a0c. The strip revision's last finished layout is of the RTL before 6c2aff7 (cc4b374), made by the route stage of ed17717 with the pin swap of fb838c8 and the final stage of ed17717. The picture, the Status figures, the table and the Open list describe those layouts. The flow of b4a86b4 was run again from synthesis on a new machine with the same figures to the global route stage; the base's route was taken into its ECO at 391 markers after 13 passes and two study passes, the ECO's kept-wire route came to no marker after 28 passes (setup -0.952 ns and hold -1.222 ns at slow, 27 antenna nets and 322 slew pins on the ECO's own extraction), and the strip revision's route stood at 3,422 markers after 10 passes, unfinished at the stop (`runs/eco-second-round.rst`). `make eco-clock` then routed again the trunk net from the clock port, which the ECO had drawn at 783.3 um for 171.8 um, and setup came to -0.018 ns on its extraction. The second ECO round, the final stage and the sign-off run on this flow were not reached.
+
 The flow, from RTL to the hand-off views, is a set of make stages (see Using it). Synthesis holds the registers that the rtl check could not pair (`runs/synth-held-registers.rst`) and the w accumulator's clear (`runs/four-state-held-registers.rst`). The clock tree clones each clock gate per tile and reaches every tree root through three buffers from the clock pin (`runs/cts-cloned-gates.rst`). The power grid spaces its met4 straps at 135.7 um (`runs/pdn-strap-pitch.rst`). Placement lets the routability mode raise its target to the density map's 60% on the base and 0.63 on the strip revision, and stitches the strip revision's chains in the base's order (`runs/place-strip-chains.rst`). The global route stage (`make grt`) repairs setup on the global route's parasitics, then antennas, then slews and loads after the diodes (`runs/grt-slew-repair.rst`). Its spreading of full bins (ec87569) is off by default, since both revisions' detailed routes came down more slowly on it (`runs/grt-spread.rst`). The route stage refuses detailed routing while global routing overflows, unless that overflow stays open in `signoff/pending` after the attempts of its records, or while placed setup misses by more than 5% of the period, and routes to convergence. A scripted ECO stage repairs the routed database ahead of the final views (`runs/eco-stage.rst`), and `make eco-clock` then routes again, inside the route stage's guides, any clock net that the ECO's route detoured (`runs/rtl-stop-reset-mends.rst`). The strip revision `htd_b` is built by the same flow with `REVISION=htd_b` (`runs/strip-revision-flow.rst`, `doc/integration.rst`).
 
 Closure on the RTL before 6c2aff7, for comparison, came this far. The last full run, `make signoff` from a clean checkout of 1dc272b, ended SIGNOFF FAIL (`runs/signoff-clean-run.rst`). The base's detailed route later converged to no marker after 46 passes (a5e32c1, `runs/route-strap-pitch.rst`). Sign-off in parts on that route passed routing, DRC, LVS, IR drop, clocks, rtl, equiv, structure and crossings, and left setup (-1.228 ns), 152 antenna nets and 12,535 slew pins to the ECO (`runs/signoff-route.rst`). With the slew repair at global route (f723cc6) the ECO changed 2,110 cells in place of 7,654. Its route kept the other nets' wires and came to 22 markers, all shorts in a 30 um square of the band's west end where cells take 98% of the area. A whole `signoff run` on that ECO layout (5a7e963) ended SIGNOFF FAIL: routing, LVS and the record check failed, antenna, slack and electrical stayed open, and the other 23 checks passed (`runs/eco-stage.rst`). The strip revision's route converged once `flow/swap_pins.tcl` cleared its last short (ed17717 and fb838c8, `runs/place-strip-chains.rst`). Every route of this design spends its tail in the band's west end, pass control's reduction over the sample array.
@@ -71,8 +73,9 @@ Open (the items with a key are listed in `signoff/pending`):
 - The base's ECO layout of this RTL routes clean (routing, LVS and DRC pass) but is not signed off: its whole `signoff run` ends SIGNOFF OPEN (`runs/rtl-stop-reset-mends.rst`). 28 nets break an antenna rule (`htd:antenna`), setup misses by 0.253 ns at 31 endpoints and hold by 0.029 ns at the fast corner at 20 (`htd:slack`), and 360 pins miss the slew limit at the slow corner and 6 the capacitance limit (`htd:electrical`). The ECO's diode repair runs once, ahead of its route, and no repair round on the routed layout exists yet.
 - Global routing overflows on both outlines (`groute_overflow`, `groute_overflow_b`). On this RTL the global route stage leaves 531 on the base and 708 on the strip revision. Earlier runs, each with its record, brought the base from 30,262 at the first trial down to 347 before the tree, through the arrays' rotation, the placement settings, the tables' padding and the strap pitch. The base's route nevertheless converged once, and so did the strip revision's after the pin swap.
 - The ECO's incremental global route can detour a clock net whose pins the balance changed: on this RTL's layout it drew a trunk spoke four times its length and missed hold by 1.2 ns behind it. `make eco-clock` routes such nets again inside the route stage's guides. It has run on this one layout, where it found and mended two nets; its guide widening treats a cell as covered only where one guide contains its whole outline.
+- The ECO's second round (`make eco2`), which the final stage reads, has not run on any layout, so no layout of this commit's flow exists. On b4a86b4 the base's first ECO round, from a route of 391 markers, routed to no marker in 28 passes and went through `make eco-clock`, and the second round was not reached (`runs/eco-second-round.rst`).
 - core_clk's skew on the base's ECO layout of this RTL is 0.655 ns at the slow corner (`make clock-skew-final`), over the 0.4 ns budget; its insertion, 3.928 ns, is within 4.0 ns. The ECO's clock balance expected 0.514 ns, with four spokes short of its window (`runs/rtl-stop-reset-mends.rst`). On the RTL before the mends the ECO layout read 0.582 ns (`runs/clock-balance-route.rst`).
-- The strip revision (`htd_b:*`) of this RTL has no routed layout: its route was taken into its ECO at 2,941 markers, and the ECO's route stood at 4,687 markers after 7 passes at the last record. The pending rows `htd_b:*` still give its layout of the RTL before 6c2aff7, on which 175 nets break an antenna rule, setup misses by 0.593 ns and hold by 0.081 ns, 12,110 pins miss the slew limit and 10 clock pins the clock slew limit (`runs/place-strip-chains.rst`). Its density map has 51 tiles over 60%, at most 62.2%, on this RTL (`density_map_b`).
+- The strip revision (`htd_b:*`) of this RTL has no routed layout: its route was taken into its ECO at 2,941 markers, and the ECO's route stood at 4,687 markers after 7 passes (`runs/rtl-stop-reset-mends.rst`); on b4a86b4 its route stood at 3,422 markers after 10 passes, unfinished (`runs/eco-second-round.rst`). The pending rows `htd_b:*` still give its layout of the RTL before 6c2aff7, on which 175 nets break an antenna rule, setup misses by 0.593 ns and hold by 0.081 ns, 12,110 pins miss the slew limit and 10 clock pins the clock slew limit (`runs/place-strip-chains.rst`). Its density map has 51 tiles over 60%, at most 62.2%, on this RTL (`density_map_b`).
 - 2 cells of the base are legalized into SRAM channels (`check_floorplan/channels`).
 - `flow/swap_pins.tcl` has cleared one short, on one route. Its equivalence check has its own test in CI (`make swap-pins-test`), but a marker that it cannot swap stays, and in the band's west end a reroute of the swapped nets makes new ones (`runs/eco-stage.rst`).
 - No full `make signoff` or release run of either revision exists on this RTL. The base's hand-off views of its ECO layout were written (`make views`, each corner's timing model in a session of its own), and the strip revision has none. The pin comparison passed on the final layouts of the base's route and the strip route of the RTL before 6c2aff7 (`runs/pin-compare-final.rpt`).
@@ -87,7 +90,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route. With the hold proof on its own core beside the other steps, a clean-clone run at a7b86a1 took 16 minutes (985 s), the proof 160 s of it. A clean-clone run at c0a6b0e took 22 minutes beside the flow's global route stages.
+It runs `signoff run signoff/htd.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the project's own floorplan, density, utilization and four-state checks and the pin swap's test, with the hold proof of mutant 109 and of the nu and w holds (`make nu-hold-proof`) on one core beside them, and closes with a count of passed and failed steps. The scan shift simulation and the SRAM pin check need the layout and run in `make signoff` on the final one. The last clean-clone CI run with both still in it took 23 minutes (1,387 s), of which the scan shift simulation took 231 s and the SRAM pin check 20 s. Without them, a clean-clone run at 8320734 took 18 minutes (1,067 s) on a machine busy with an 8-thread route. With the hold proof on its own core beside the other steps, a clean-clone run at a7b86a1 took 16 minutes (985 s), the proof 160 s of it. A clean-clone run at b4a86b4 took 24 minutes (1,437 s) beside the flow's global route stages.
 
 `make signoff` builds both revisions from the RTL to the GDS and the hand-off views, runs `signoff run signoff/htd.toml` and `signoff run signoff/htd_b.toml` in full, the project's own checks on each final layout, and the pin comparison between them. Before the strip revision was added, it took 2 h 52 min from a clean checkout of 1dc272b with 8 threads, 75 minutes of them in detailed routing and 48 in the sign-off run. The run with both revisions has not been made yet. At this commit the base's detailed route alone takes 3 h 13 min with 12 threads (46 passes), and the strip revision's came to one short in 33 passes (2 h 53 min) with 7 threads, which the pin swap then cleared in 501 s; the later passes of a route that does not converge take 35 to 43 minutes each. A full `make signoff` of both revisions at these route times would not fit in one working session.
 
